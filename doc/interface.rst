@@ -1,0 +1,522 @@
+Agnomen-ACU interface
+=====================
+
+Agnomen-ACU sits between the DMA switch and the memory side of that switch.
+Every AXI4 read and write that enters on the upstream port (``s_axi_``) is
+checked against the access context of its stream and then passed to the
+downstream port (``m_axi_``), blocked, or faulted.
+Contexts are written over an AHB-Lite slave port (``ahb_``) on the
+peripheral fabric clock.
+This page gives what can be seen at the ports and registers, in enough detail
+to build a testbench from it.
+The internal structure is described in the specification.
+
+Both revisions have the same ports.
+The final revision adds stream quarantine, and the ID register tells the two
+apart.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets, interrupt and test
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 137 MHz (7.3 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB-Lite reset, active low, asserted asynchronously
+   * - ``irq``
+     - out
+     - 1
+     - level interrupt, driven from an ``hclk`` register
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs, 0 in the RTL
+
+The upstream port is an AXI4 slave and the downstream port an AXI4 master.
+Both carry the same signals with opposite directions.
+Each channel is registered in both directions inside the block, so no port
+has a combinational path to another.
+
+.. list-table:: AXI4 signals (``s_axi_`` and ``m_axi_``)
+   :header-rows: 1
+
+   * - channel
+     - signals
+   * - AW, AR
+     - ``id[5:0]``, ``addr[31:0]``, ``len[7:0]``, ``size[2:0]``,
+       ``burst[1:0]``, ``lock``, ``cache[3:0]``, ``prot[2:0]``,
+       ``qos[3:0]``, ``user[7:0]``, ``valid``, ``ready``
+   * - W
+     - ``data[63:0]``, ``strb[7:0]``, ``last``, ``valid``, ``ready``
+   * - B
+     - ``id[5:0]``, ``resp[1:0]``, ``valid``, ``ready``
+   * - R
+     - ``id[5:0]``, ``data[63:0]``, ``resp[1:0]``, ``last``, ``valid``,
+       ``ready``
+
+Names join the prefix, the channel and the signal, for example
+``s_axi_awaddr`` or ``m_axi_rlast``.
+``AxUSER[7:0]`` carries the stream ID, which selects one of 256 contexts.
+
+.. list-table:: AHB-Lite slave
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``ahb_hsel``
+     - in
+     - 1
+   * - ``ahb_haddr``
+     - in
+     - 16
+   * - ``ahb_htrans``
+     - in
+     - 2
+   * - ``ahb_hwrite``
+     - in
+     - 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+   * - ``ahb_hburst``
+     - in
+     - 3
+   * - ``ahb_hprot``
+     - in
+     - 4
+   * - ``ahb_hwdata``
+     - in
+     - 32
+   * - ``ahb_hready``
+     - in
+     - 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+   * - ``ahb_hresp``
+     - out
+     - 1
+
+Checking a transaction
+----------------------
+
+A read or write address is checked in the following order, and the first rule
+that applies decides it.
+
+1. Final revision only: a transaction of a quarantined stream faults with
+   cause 5.
+2. An illegal burst faults with cause 1.
+   A burst is illegal when ``AxBURST`` is 3, when ``AxSIZE`` is above 3
+   (wider than the 64-bit data bus), when a WRAP burst has a length other than
+   2, 4, 8 or 16 beats or an address not aligned to its size, when a FIXED
+   burst is longer than 16 beats, or when its footprint crosses a 4 KB
+   boundary, which includes an INCR burst that runs past 4 GB.
+3. A transaction whose context is not valid faults with cause 2.
+4. Each enabled region slot of the context is compared with the footprint.
+   A slot matches when both the first and the last byte lie between its base
+   and limit granules, inclusive.
+   The lowest matching slot decides.
+   The transaction passes if the slot allows its direction (read or write) and
+   either the slot is not privileged-only or ``AxPROT[0]`` is 1.
+   Otherwise the slot's deny action applies: block, or fault with cause 3.
+5. With no matching slot the context's default action applies: pass, block,
+   or fault with cause 4.
+
+The footprint is the range of bytes that the burst can touch.
+Addresses below are byte addresses and ``n = 2**AxSIZE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst
+     - first byte
+     - last byte
+   * - FIXED
+     - ``AxADDR``
+     - ``align(AxADDR, n) + n - 1``
+   * - INCR
+     - ``AxADDR``
+     - ``align(AxADDR, n) + (AxLEN + 1) * n - 1``
+   * - WRAP
+     - ``align(AxADDR, (AxLEN + 1) * n)``
+     - first byte ``+ (AxLEN + 1) * n - 1``
+
+The last byte is computed in 33 bits, and the footprint crosses a 4 KB
+boundary when bits 32 to 12 of the last byte differ from bits 31 to 12 of the
+first.
+A legal burst therefore lies in one 4 KB granule, and a slot either covers it
+whole or not at all.
+
+A passed transaction leaves on the downstream port with every field as it
+arrived, except ``AxPROT[1]``, which is set to 0 when the deciding slot (or the
+context default) is secure and to 1 when it is not.
+``AxUSER`` goes downstream unchanged.
+
+A blocked read is answered with ``AxLEN + 1`` beats of zero data and
+``RRESP`` OKAY, and a blocked write has its W beats dropped and is answered
+with ``BRESP`` OKAY.
+A faulted read is answered with ``AxLEN + 1`` beats of zero data and
+``RRESP`` SLVERR, and a faulted write has its W beats dropped and is answered
+with ``BRESP`` SLVERR.
+Every fault writes a syndrome (see below).
+Blocked and faulted transactions never appear on the downstream port.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Reads and writes share the walk pipeline, which takes one address per cycle,
+alternating between AR and AW when both are waiting.
+W data and R data each move one 64-bit beat per cycle.
+
+The check latency is counted from the upstream slice's output register to the
+downstream slice's output register.
+Without contention it is exactly 6 cycles, so an address accepted upstream in
+cycle ``n`` (``s_axi_arvalid`` and ``s_axi_arready`` both high) is presented
+downstream with ``m_axi_arvalid`` high from cycle ``n + 7``.
+Contention means any of the following: the other channel taking the walk in
+the same cycle, a configuration access, a full downstream slice, an ID whose
+count of passed and unanswered transactions is at 31, an open local response
+of the same ID, or a stream under rewrite lock.
+
+A passed write's W beats leave downstream only after its address has been
+decided, and never before.
+The upstream W channel accepts up to 16 beats ahead of their address.
+
+Ordering
+~~~~~~~~
+
+Responses of one ID and one direction return upstream in the order in which
+their addresses were accepted upstream, whether they come from downstream or
+are made locally.
+Responses of different IDs may return in any order, and a downstream R burst
+is never interleaved with a local one: the R channel changes source only after
+``RLAST``.
+Downstream R bursts of different IDs pass through as the memory side
+interleaves them.
+
+The block holds back a transaction that would break this order.
+A passed transaction waits while a local response of its ID is open, and a
+local response waits while a passed transaction of its ID is unanswered.
+A response counts as answered once its last beat has passed the upstream
+response multiplexer.
+At most 31 passed transactions of one ID and direction may be unanswered, and
+at most 3 local responses of one ID and direction may be open.
+The local response stores hold 4 reads and 4 writes over all IDs.
+While either limit is reached, later transactions of that direction wait in
+order behind the one that cannot leave.
+
+Write data
+~~~~~~~~~~
+
+Writes are routed in the order of their addresses.
+The block counts each burst's beats from ``AWLEN`` and drives the downstream
+``WLAST`` itself.
+When the upstream ``WLAST`` disagrees with ``AWLEN``:
+
+- if ``WLAST`` comes early, the missing beats go downstream with
+  ``WSTRB`` 0;
+- if ``WLAST`` comes late, the extra beats are dropped;
+- the write is answered with ``BRESP`` SLVERR, and a syndrome with cause 6 is
+  written.
+
+For a passed write the block withholds the last downstream beat of such a
+burst until every earlier write has been answered downstream, and holds later
+W beats until the response of this write has returned.
+The downstream response is then replaced by SLVERR.
+A dropped write with a mismatch is answered SLVERR as well.
+
+Register map
+------------
+
+The AHB-Lite port decodes a 64 KB window.
+Only 32-bit transfers (``HSIZE`` 2) to word-aligned addresses are accepted;
+any other size, an unmapped address, a write to a read-only register, and a
+region slot at or above ``REGION_SLOTS`` are answered with a two-cycle ERROR
+response and change nothing.
+``HBURST`` and ``HPROT`` are ignored.
+Registers marked *core* are held in the ``clk`` domain: an access to them
+inserts wait states until the core has completed it, and is answered with
+ERROR while the core is in reset or scrubbing its contexts.
+The other registers answer with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - description
+   * - 0x0000
+     - ID
+     - RO
+     - ``[31:16]`` 0x4143, ``[15:8]`` version 1, ``[7:4]`` revision (0 base,
+       1 final), ``[3:0]`` ``REGION_SLOTS``
+   * - 0x0004
+     - STATUS
+     - RO
+     - ``[0]`` core ready (out of reset and scrub done), ``[11:8]`` syndrome
+       entries waiting (0 to 8), ``[16]`` syndrome overflow
+   * - 0x0008
+     - LOCK
+     - RW, core
+     - ``[7:0]`` stream, ``[8]`` enable; reads ``[9]`` held
+   * - 0x000C
+     - STAGE
+     - RW
+     - ``[15:0]`` bits 47 to 32 of a region word
+   * - 0x0010
+     - QCLEAR
+     - WO, core
+     - final revision: a write clears the fault count of stream
+       ``[7:0]``; reads 0. ERROR in the base revision
+   * - 0x0014
+     - IRQ_ENABLE
+     - RW
+     - ``[0]`` enable
+   * - 0x0018
+     - SYND_POP
+     - WO
+     - ``[0]`` pops the oldest syndrome, ``[1]`` clears the overflow flag;
+       reads 0
+   * - 0x0020
+     - SYND_ADDR
+     - RO
+     - oldest syndrome: ``AxADDR``; 0 when none waits
+   * - 0x0024
+     - SYND_INFO
+     - RO
+     - oldest syndrome: ``[7:0]`` stream, ``[13:8]`` ID, ``[14]`` write,
+       ``[18:16]`` cause, ``[23:20]`` slot (15 when no slot decided),
+       ``[31]`` valid; 0 when none waits
+   * - 0x4000 + 4 * stream
+     - CONTEXT
+     - RW, core
+     - context word of the stream
+   * - 0x8000 + 0x80 * stream + 8 * slot
+     - REGION
+     - RW, core
+     - bits 31 to 0 of the region word; bits 47 to 32 go through STAGE
+
+All other offsets, including ``REGION + 4``, answer ERROR.
+Reset values are 0, except ID.
+
+Context word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[13:0]``
+     - slot enable, one bit per slot; bits at and above ``REGION_SLOTS`` are
+       stored and ignored
+   * - ``[17:16]``
+     - default action: 0 pass, 1 block, 2 and 3 fault
+   * - ``[18]``
+     - default secure attribute
+   * - ``[31]``
+     - valid
+
+The other bits are stored and read back.
+After ``rst_n`` every context is written invalid (all zero).
+The region words are not cleared, so software writes every slot that it
+enables.
+
+Region word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[47:28]``
+     - base, in 4 KB granules (address bits 31 to 12)
+   * - ``[27:8]``
+     - limit, in 4 KB granules, inclusive
+   * - ``[7]``
+     - read allowed
+   * - ``[6]``
+     - write allowed
+   * - ``[5]``
+     - privileged only
+   * - ``[4]``
+     - secure
+   * - ``[3]``
+     - deny action: 0 block, 1 fault
+   * - ``[2:0]``
+     - reserved, stored
+
+A write to REGION stores STAGE and the written data as one 48-bit word.
+A read of REGION returns bits 31 to 0 and loads bits 47 to 32 into STAGE.
+
+Syndromes and the interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Fault causes
+   :header-rows: 1
+
+   * - cause
+     - meaning
+     - counts towards quarantine
+   * - 1
+     - illegal burst
+     - yes
+   * - 2
+     - context not valid
+     - yes
+   * - 3
+     - denied by a region slot whose deny action is fault
+     - yes
+   * - 4
+     - no matching slot and the default action is fault
+     - yes
+   * - 5
+     - stream quarantined (final revision)
+     - no
+   * - 6
+     - ``WLAST`` disagrees with ``AWLEN``
+     - no
+
+Syndromes enter an 8-entry FIFO in the order in which faults are decided.
+When it is full a new syndrome is dropped and the overflow flag is set.
+``irq`` is high while IRQ_ENABLE is 1 and at least one syndrome waits.
+A pop takes effect on the FIFO's write side up to four ``clk`` cycles later,
+so a fault decided in that time after a pop from a full FIFO is still dropped.
+A pop and a new fault never lose or repeat an entry otherwise.
+
+Rewrite lock
+~~~~~~~~~~~~
+
+Software rewrites a context in this sequence: write LOCK with the stream and
+enable set, read LOCK until held is 1, write the words, then write LOCK with
+enable clear.
+While the lock is enabled, the walk admits no new transaction of the stream.
+An address of that stream waiting at the head of AR or AW holds its channel,
+and the walk takes the other channel meanwhile.
+Held reads 1 only when no transaction of the stream remains between the walk
+entry and the downstream output register, stall queues included, so every
+transaction that was decided on the old words has left.
+
+Quarantine (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a fault count that saturates at 3.
+Each counted fault (causes 1 to 4) adds one when it is decided.
+At 3 the stream is quarantined, and every transaction of the stream that is
+admitted afterwards faults with cause 5.
+Transactions of the stream that were admitted before the count reached 3 and
+are not yet decided fault with cause 5 too.
+A write to QCLEAR sets the count to 0.
+A clear and a counted fault of the same stream in the same cycle leave the
+count at 1.
+Transactions admitted after the clear are decided by their context and
+regions.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a configuration access and a check in the same cycle
+     - the configuration access takes the context memories, and the check is
+       admitted in the next cycle
+   * - a context or region write and a check of that stream
+     - a check admitted before the write uses the old word, and one admitted
+       after it the new word; a rewrite of several words is made safe only by
+       the rewrite lock
+   * - lock set while the stream has transactions in flight
+     - they complete with their decisions, and held reads 1 after the last
+       one has left the downstream output register
+   * - QCLEAR and a counted fault of that stream in the same cycle
+     - the count is 1
+   * - a syndrome pop and a new fault
+     - the new syndrome is appended; see the FIFO rule above
+   * - downstream and local responses of one ID
+     - each returns in the order of its address; neither passes the other
+   * - downstream and local responses of different IDs
+     - the order is free, and R changes source only after ``RLAST``
+   * - AR and AW both waiting at the walk
+     - they alternate, one address per cycle
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer,
+so each domain leaves reset on the second rising edge of its clock after the
+pin rises.
+The minimum length of each reset is 200 ns (10 ``hclk`` cycles) with both
+clocks running.
+That covers the handshake of a configuration request in flight and the
+crossing of the reset state to the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - The core pipeline, stall queues, counts, W buffer, lock and quarantine
+       counts are cleared, and the syndrome FIFO is emptied.
+       The AXI4 ports accept nothing and drive no valid.
+       Transactions in flight are lost, so the memory side must be reset with
+       the core.
+       Core registers answer ERROR, the other registers still work, and
+       ``irq`` falls within 4 ``hclk`` cycles.
+   * - ``rst_n`` released
+     - The core scrubs all 256 contexts to invalid, which takes 256 cycles,
+       and then sets STATUS core ready.
+       The upstream port accepts nothing until then.
+   * - ``hresetn`` low
+     - The AHB-Lite port, STAGE and IRQ_ENABLE are cleared, ``irq`` falls,
+       and the syndrome FIFO is emptied.
+       ``ahb_hreadyout`` is high and no transfer is taken.
+       Checks and data go on unchanged.
+       A configuration request that the core has already seen completes with
+       the data that was staged; one that it has not seen never happens.
+       Faults decided while the AHB-Lite side is in reset write no syndrome.
+   * - both low
+     - everything is cleared
+
+An AHB-Lite master may start a transfer in the first cycle after the AHB-Lite
+side leaves reset.
+An upstream transfer is accepted from the first cycle in which its ready is
+high.

@@ -1,0 +1,35 @@
+// Context bank, 256 words of 32 bits
+
+module acu_sram_context (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        enable,
+    input  wire        read,
+    input  wire        write,
+    input  wire [7:0]  address,
+    input  wire [31:0] wdata,
+    output wire [31:0] rdata
+);
+
+    // The bank stays idle in test mode, so scan capture never disturbs it
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable & ~test_mode),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule
