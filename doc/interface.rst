@@ -499,8 +499,9 @@ crossing of the reset state to the other domain.
        The AXI4 ports accept nothing and drive no valid.
        Transactions in flight are lost, so the memory side must be reset with
        the core.
-       Core registers answer ERROR, the other registers still work, and
-       ``irq`` falls within 4 ``hclk`` cycles.
+       Core registers answer ERROR, the other registers still work, the
+       overflow flag is cleared, and ``irq`` falls within 4 ``hclk``
+       cycles.
    * - ``rst_n`` released
      - The core scrubs all 256 contexts to invalid, which takes 256 cycles,
        and then sets STATUS core ready.
@@ -518,5 +519,9 @@ crossing of the reset state to the other domain.
 
 An AHB-Lite master may start a transfer in the first cycle after the AHB-Lite
 side leaves reset.
+Because the core's ready state reaches the AHB-Lite side through a two-stage
+synchronizer that this reset also clears, a transfer in the first two cycles
+after ``hresetn`` is released can get one wait state, and a core register
+access waits until that state is known.
 An upstream transfer is accepted from the first cycle in which its ready is
 high.
