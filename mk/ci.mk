@@ -1,0 +1,50 @@
+# Continuous integration
+#
+# Each step writes its own log in build/ci and leaves STEP.pass when it
+# passes, so .ci/run can count the steps after 'make -k ci'.
+
+CI_DIR := build/ci
+CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
+CI_STEPS := bench-base bench-final flow-base placed-base early-base floorplan-base
+
+# $(1) step, $(2) command
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/$(1).pass
+	@echo "ci: $(1) started"
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+		touch $(CI_DIR)/$(1).pass; echo "ci: $(1) passed"; \
+	else \
+		tail -n 40 $(CI_DIR)/$(1).log; echo "ci: $(1) failed, log in $(CI_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) check-placed
+
+ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Testbench on the RTL
+ci-bench-base ci-bench-final: ci-bench-%:
+	$(call ci_step,bench-$*,$(CI_SIGNOFF) -D variant=$* --only lock,design,bench --out $(CI_DIR)/$*-bench)
+
+# Physical flow through global placement
+ci-flow-base:
+	$(call ci_step,flow-base,$(MAKE) ci-flow REV=base)
+
+ci-placed-base: ci-flow-base
+	$(call ci_step,placed-base,$(MAKE) check-placed REV=base)
+
+ci-early-base: ci-flow-base
+	$(call ci_step,early-base,$(CI_SIGNOFF) -D variant=base --early $(CI_PLACED_ODB) --out $(CI_DIR)/base-early)
+
+ci-floorplan-base: ci-flow-base
+	$(call ci_step,floorplan-base,$(MAKE) check-floorplan REV=base)
+
+# Constraints, macros and supplies on the placed database
+check-placed:
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_SDC=$(SDC_FILE) \
+		openroad -exit -no_init -threads 3 .ci/check_placed.tcl
