@@ -49,7 +49,7 @@ reason = "asserted asynchronously and released through u_core_reset_sync on clk 
 # Reset state and the configuration handshake
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb_reset_sync.stage[1][0]"]
+from = ["u_ahb_reset_sync.stage[1]"]
 reason = "the AHB-Lite side's synchronized reset enters the clk domain only through u_ahb_up_sync"
 
 [[crossing]]
