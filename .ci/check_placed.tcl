@@ -17,17 +17,21 @@ foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 # Constraints
 # Read the flow's own SDC, not the copy that the flow wrote out, because
 # write_sdc drops whatever matched nothing.
-tee -variable sdc_log {read_sdc $::env(PLACED_SDC)}
+tee -variable sdc_log [list read_sdc $::env(PLACED_SDC)]
 foreach line [split $sdc_log "\n"] {
     if {[regexp {not found|matches nothing|STA-[0-9]+.*(ERROR|Error)} $line]} {
         fail "constraint: $line"
     }
 }
 tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-foreach line [split [string trim $unconstrained] "\n"] {
+set lines [split [string trim $unconstrained] "\n"]
+foreach line [lrange $lines 0 20] {
     if {$line ne ""} {
         fail "timing: $line"
     }
+}
+if {[llength $lines] > 21} {
+    fail "timing: [expr {[llength $lines] - 21}] more lines from check_setup"
 }
 
 # Macros
