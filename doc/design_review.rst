@@ -1,0 +1,203 @@
+Agnomen-ACU design review
+=========================
+
+The plan was reviewed against the requirements alone, before any design work,
+by reviewers who had no part in writing it.
+They worked concrete cases through the plan and reported only faults that they
+could show.
+Every finding was accepted and the plan was changed.
+Two points could not be shown as faults and were left to the designers, and a
+second review of the unit contract found five more cases.
+Testbench runs are named by their ``+test`` argument, and the Murphi runs by
+their name in ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slot 0 faults 0x2000_1000 to 0x2000_1FFF and slot 1 allows
+       0x2000_0000 to 0x2000_FFFF. An INCR write at 0x2000_0FC0 (size 3,
+       length 16) ends at 0x2000_103F. Slot 0 misses because the first byte
+       lies outside it, slot 1 matches both ends, and 8 beats land in the
+       faulting page. A context default of pass lets the same burst through.
+     - high
+     - A burst whose first and last 4 KB granules differ is illegal and
+       faults with cause 1. This includes an INCR burst past 4 GB.
+     - ``+test=decisions``, with both slot set-ups, and the reference model
+   * - R2
+     - A quarantined stream issues a read every cycle. After a clear, the
+       reads already marked in E1 to E4 fault and count, so the count is
+       back at 3 within two cycles. With a plain 2-bit counter a fourth
+       fault wraps the count to 0 and releases the stream without a clear.
+     - high
+     - Only causes 1 to 4 count, and the count saturates at 3.
+     - ``+test=quarantine``, ``pipeline_counts_quarantine_faults``,
+       ``pipeline_no_marks``
+   * - R3
+     - A two-entry downstream AR slice holds A, E5 holds B and E4 holds C
+       while ``m_axi_arready`` is low. C leaves E4 on one free entry, B
+       fills the slice, and C is lost at the next edge. Testing for the worst
+       case instead caps a direction at 667 checks in 1,000 cycles.
+     - high
+     - Three-entry downstream AR and AW slices, and E4 sends only while the
+       registered slice count plus E5 is below 3.
+     - ``+test=workload`` (1,000 checks per 1,000 cycles, latency 6),
+       ``+test=ordering`` (ready dropped for 1 to 3 cycles),
+       ``pipeline_two_entry_slice``, ``pipeline_slice_rule_without_e5``
+   * - R4
+     - Credits counted pipeline places, so the read stall queue had 4
+       entries for 8 credits. With ``m_axi_arready`` low for 20 cycles and
+       a read every cycle, the seventh read reaches E4 with the queue full
+       and is lost.
+     - high
+     - Credits count stall-queue entries only, 8 per direction, which covers
+       the credit loop of 6 to 7 cycles.
+     - ``+test=ordering`` (reads every cycle, ready low for 20 cycles),
+       ``pipeline_short_queue``
+   * - R5
+     - The switch sends 20 single-beat AWs before any W beat. Each passed AW
+       needs a routing entry, and once one is lost later beats follow the
+       wrong entry, so a blocked write's data can go out under a passed AW.
+     - high
+     - A 16-entry routing queue, and an AW takes a routing credit at entry.
+     - ``+test=ordering`` (40 AWs of mixed outcome before any W data)
+   * - R6
+     - A passed one-beat write at 0x8000_0FF8 is followed by two W beats
+       with ``WLAST`` on the second. Forwarding by the upstream ``WLAST``
+       sends two beats, and a memory that counts from ``AWLEN`` writes the
+       extra beat into the next write.
+     - high
+     - The routing queue counts beats from ``AWLEN`` and drives the
+       downstream ``WLAST``. Missing beats go out with strobes off, extra
+       beats are dropped, and the write gets SLVERR and a cause 6 syndrome.
+     - ``+test=wlast``
+   * - R7
+     - A passed write of stream S waits in the AW stall queue behind an open
+       local B of its ID. Software locks S, revokes its write permission and
+       unlocks, and the old decision then goes downstream into the revoked
+       region.
+     - medium
+     - The lock reads back held only when no check of the stream remains
+       between entry and the downstream slice output, stall queues included,
+       and software waits for it.
+     - ``+test=lock``, the held invariant of ``pipeline``
+   * - R8
+     - Five syndromes are written and three read. ``hresetn`` alone resets
+       only the read pointer and three old syndromes reappear. ``rst_n``
+       alone resets only the write pointer and the reader sees 13 entries of
+       an 8-entry store.
+     - medium
+     - Either reset empties the FIFO, and writes wait until both sides are
+       out of reset. The mechanism was replaced after S3.
+     - ``+test=syndrome``
+   * - R9
+     - In shift mode a 0 shifted into the second stage of a reset
+       synchronizer pulls the domain's reset low for a 40 ns cycle and
+       clears every chain of that clock.
+     - medium
+     - In ``test_mode`` each domain's internal reset comes straight from its
+       pin.
+     - scan shift simulation of every chain with a 0011 pattern
+   * - R10
+     - A 45 um channel holds 11 rows (24,800 um2), but the plan put about
+       18,800 um2 in it (142 scan flip-flops, eight 20-bit compares, about
+       118 hold cells, up to 316 tie cells), 76% before the clock tree and
+       repair. Wider channels no longer fit a 1,750 um core, and a cell area
+       5.5% under the estimate makes the core shorter than the column.
+     - high
+     - Channels hold only the data registers and hold cells (about
+       8,500 um2, 40 um). Compares and operand copies sit at the channel
+       mouths, and tied inputs share tie cells. The channel width is set at
+       the first placement, before the outline is frozen. Below about
+       1,710 um of core height one pair moves beside the context bank, in
+       both revisions.
+     - floorplan report after the first global placement of the base (cell
+       area per channel, overflow at the six mouths, column fit)
+   * - R11
+     - The plan's SRAM figures were wrong. The read path has about 1.1 ns of
+       slack with no early clock (5.33 ns, 5.60 ns derated). A 0.6 ns early
+       SRAM clock leaves about 6.1 ns, not 7, for the entry cycle, where
+       ``A_REN`` and ``A_MEN`` have up to 0.65 ns of setup. Input hold at a
+       real slew is 0.84 to 1.02 ns (up to 1.38 ns), not 0.85 ns.
+     - medium
+     - The budgets use these figures. The SRAM clock offset is chosen after
+       the first clock tree from the hold tables at the real slew, and the
+       entry cycle is budgeted with the enables' setup.
+     - slow-corner setup after the first clock tree of the base (``A_REN``,
+       ``A_MEN``, ``A_ADDR``, SRAM to E2), hold at both corners on the SRAM
+       inputs
+   * - O1
+     - Open point: where the downstream count is decremented. At the
+       downstream port, a response of ID 3 that waits in the downstream R
+       slice under upstream back-pressure lets a local response of ID 3 be
+       issued and win the multiplexer ahead of it.
+     - open point
+     - Decremented when the response's last beat passes the upstream
+       response multiplexer.
+     - ``+test=ordering`` (responses of one ID around local ones, with
+       upstream back-pressure), ``ordering_decrement_at_port``
+   * - O2
+     - Open point: the depth of the local response store.
+     - open point
+     - Four reads and four writes over all IDs, with the stall of S1.
+     - ``+test=ordering``, ``ordering``, ``pipeline``
+   * - S1
+     - The tracker allows up to three open local responses per ID, so it
+       could push more local responses than the store holds. Blocked reads
+       of five IDs with ``s_axi_rready`` low overflow a 4-place store.
+     - high
+     - A store of four reads and four writes, and a local response leaves
+       the tracker only while its store has a free place (registered, exact
+       count).
+     - ``+test=ordering`` (blocked 256-beat reads over all 64 IDs, blocked
+       writes with ``s_axi_bready`` low), ``ordering_no_free_place_stall``,
+       ``pipeline_no_free_place_stall``
+   * - S2
+     - ``hresetn`` alone falls while the core copies a region write's
+       payload. Payload registers cleared by the reset, or reloaded by the
+       next transfer, write a wrong value into a live region word.
+     - high
+     - The request payload registers have no reset and are loaded only in a
+       state that reset never enters. The minimum reset length covers the
+       completion of a request that the core has seen.
+     - ``+test=resets`` (``hresetn`` at 200 ns in each cycle of a
+       configuration transfer)
+   * - S3
+     - Each reset cleared a syndrome pointer of the other domain
+       asynchronously, while that domain's clock kept running. A pointer
+       released between its own clock edges can go metastable or show a
+       false Gray step, giving phantom entries or a lost ``irq``.
+     - high
+     - Each pointer is reset only by its own reset. The other domain's reset
+       state is synchronized and clears the pointer synchronously and masks
+       the outputs, and the pointers cross in three stages, so the clear
+       acts first.
+     - ``+test=syndrome``, ``+test=resets``
+   * - S4
+     - Writes A, B and C of ID 5 are passed and outstanding, and B's
+       ``WLAST`` comes early. B responses of one ID carry nothing that tells
+       them apart, so the SLVERR could land on A or C.
+     - medium
+     - The last beat of B is withheld until every earlier write is answered,
+       one mark register takes the ID, and later beats wait until B's
+       response returns.
+     - ``+test=wlast`` (only B fails)
+   * - S5
+     - The footprint had no rule for the reserved ``AxBURST`` value 3, so
+       such a burst was checked with the footprint of a defined burst type,
+       and the memory side could access bytes outside it.
+     - high
+     - ``AxBURST`` 3 is an illegal burst and faults with cause 1.
+     - ``+test=decisions`` (``AxBURST`` 3 in a stream allowed only
+       0x1_0000 to 0x1_0FFF)
+
+No run covers R9, R10 or R11 yet.
+The scan shift simulation needs the stitched netlist, and the floorplan and
+timing figures come from the first placement and the first clock tree of the
+base, which are recorded in ``runs/`` when they are made.
