@@ -742,6 +742,7 @@ place, and a clear with marked checks still in flight) to be reached.
 The passing runs explore the same states every time.
 A failing run stops at its first error, and with two threads the states
 explored up to it vary from run to run, so only the error is listed.
+Times vary by about 10% between runs on a shared machine.
 
 .. list-table:: Results of ``make model`` (2 threads, about 6 minutes in all)
    :header-rows: 1
