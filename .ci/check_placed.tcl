@@ -90,7 +90,7 @@ if {$unconnected > 10} {
 foreach net {VDD VSS} {
     if {[$block findNet $net] eq "NULL"} {
         fail "supply net $net is missing"
-    } elseif {[catch {check_power_grid -net $net} message]} {
+    } elseif {[catch {check_power_grid -net $net -floorplanning} message]} {
         fail "supply net $net: $message"
     }
 }
