@@ -214,7 +214,8 @@ of the same ID, or a stream under rewrite lock.
 
 A passed write's W beats leave downstream only after its address has been
 decided, and never before.
-The upstream W channel accepts up to 16 beats ahead of their address.
+The upstream W channel accepts up to 18 beats ahead of their address (16 in the
+holding buffer and 2 in the input register slice).
 
 Ordering
 ~~~~~~~~
@@ -223,8 +224,10 @@ Responses of one ID and one direction return upstream in the order in which
 their addresses were accepted upstream, whether they come from downstream or
 are made locally.
 Responses of different IDs may return in any order, and a downstream R burst
-is never interleaved with a local one: the R channel changes source only after
-``RLAST``.
+is never interleaved with a local one.
+A local burst starts only when no downstream burst is open, that is, after the
+``RLAST`` of every downstream burst whose first beat has already passed, and a
+downstream beat waits while a local burst is under way.
 Downstream R bursts of different IDs pass through as the memory side
 interleaves them.
 
@@ -473,7 +476,7 @@ Requests that meet
    * - downstream and local responses of one ID
      - each returns in the order of its address; neither passes the other
    * - downstream and local responses of different IDs
-     - the order is free, and R changes source only after ``RLAST``
+     - the order is free, and local and downstream R bursts never interleave
    * - AR and AW both waiting at the walk
      - they alternate, one address per cycle
 
