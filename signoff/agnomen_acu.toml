@@ -26,6 +26,16 @@ sdc = ["flow/constraints/func.sdc", "flow/constraints/agnomen_acu.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# Scan ports in functional mode, at the tester's 12 ns of 40 ns scaled to each
+# chain's clock (chain 7 is on hclk)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 # Clock, reset and test ports in functional mode
 [[timing.port]]
 name = "*"
