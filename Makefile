@@ -1,0 +1,126 @@
+# Agnomen-ACU build
+#
+#   make place REV=final          synthesis, floorplan and placement of one revision
+#   make ci-flow REV=base         through global placement, then the floorplan check
+#
+# Each stage keeps a hash of its inputs (RTL, constraints, scripts, its share
+# of flow/config.mk and the tool versions) beside its database, and is skipped
+# while that hash still matches. File dates are never used, because the
+# checkout is laid out anew for every session.
+
+REV ?= base
+BUILD_NAME ?= $(REV)
+NUM_CORES ?= 4
+ACU_RTL_DIR ?= rtl
+
+export ACU_RTL_DIR := $(abspath $(ACU_RTL_DIR))
+export SDC_FILE ?= $(CURDIR)/flow/constraints/agnomen_acu.sdc
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+BUILD_DIR := $(CURDIR)/build/$(BUILD_NAME)
+RESULTS := $(BUILD_DIR)/results
+FLOW_SCRIPTS := $(CURDIR)/flow/scripts
+
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk ACU_REV=$(REV) FLOW_VARIANT=$(BUILD_NAME) \
+	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
+	REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
+	NUM_CORES=$(NUM_CORES)
+
+# Stage hashes
+RTL_FILES := $(addprefix $(ACU_RTL_DIR)/,$(notdir $(shell python3 -c \
+	'import json; print(" ".join(json.load(open("designs/$(REV).json"))["files"]))')))
+TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
+OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$v=$($v)))
+
+# The part of config.mk above the named section
+config_until = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk
+digest = $(shell (echo $(1); cat $(2); $(3)) | sha256sum | cut -c1-16)
+
+SYNTH_HASH := $(call digest,$(TOOLS) $(NUM_CORES) $(OVERRIDES),designs/$(REV).json $(RTL_FILES) $(SDC_FILE),$(call config_until,Floorplan))
+FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin_order.txt \
+	$(addprefix $(FLOW_SCRIPTS)/,tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
+GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
+PLACE_HASH := $(GPL_HASH)
+CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
+ROUTE_HASH := $(call digest,$(CTS_HASH),flow/config.mk,)
+FINAL_HASH := $(ROUTE_HASH)
+
+# $(1) stage, $(2) database it leaves, $(3) hash, $(4) ORFS steps
+define run_stage
+	@mkdir -p $(RESULTS)
+	@if [ -f $(RESULTS)/$(2) ] && [ "$$(cat $(RESULTS)/$(2).hash 2>/dev/null)" = "$(3)" ]; then \
+		echo "$(1): $(2) matches inputs $(3), skipped"; \
+	else \
+		echo "$(1): running ($(3))"; \
+		rm -f $(RESULTS)/$(2).hash; \
+		$(ORFS) $(4) && echo $(3) > $(RESULTS)/$(2).hash; \
+	fi
+endef
+
+.PHONY: synth floorplan gpl place cts route final ci-flow check-sdc
+
+check-sdc:
+	@test -f $(SDC_FILE) || { echo "error: no SDC at $(SDC_FILE)"; exit 1; }
+
+synth: check-sdc
+	$(call run_stage,synth,1_synth.odb,$(SYNTH_HASH),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,2_floorplan.odb,$(FLOORPLAN_HASH),do-floorplan)
+
+gpl: floorplan
+	$(call run_stage,gpl,3_3_place_gp.odb,$(GPL_HASH),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: gpl
+	$(call run_stage,place,3_place.odb,$(PLACE_HASH),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,4_cts.odb,$(CTS_HASH),do-cts)
+
+route: cts
+	$(call run_stage,route,5_route.odb,$(ROUTE_HASH),do-route)
+
+final: route
+	$(call run_stage,final,6_final.odb,$(FINAL_HASH),do-finish do-gds)
+
+ci-flow: check-floorplan
+
+# Floorplan and scan check
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl \
+	ACU_REVISION=$(REV) ACU_WEST_PIN_ORDER=$(CURDIR)/flow/pins/west_pin_order.txt
+
+.PHONY: check-floorplan test-check-floorplan
+
+check-floorplan: gpl
+	$(CHECK_RUN) ACU_CHECK_ODB=$(CHECK_ODB) RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must reject a copy of the placed database with one west pin moved
+test-check-floorplan: gpl
+	@mkdir -p $(BUILD_DIR)/test
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_moved_pin.tcl \
+		ACU_CHECK_ODB=$(CHECK_ODB) ACU_ALTERED_ODB=$(BUILD_DIR)/test/moved_pin.odb \
+		RUN_LOG_NAME_STEM=moved_pin
+	@if $(CHECK_RUN) ACU_CHECK_ODB=$(BUILD_DIR)/test/moved_pin.odb \
+		RUN_LOG_NAME_STEM=check_moved_pin >/dev/null; then \
+		echo "error: the floorplan check passed a moved pin"; exit 1; \
+	else \
+		echo "floorplan check rejected the moved pin, as it must"; \
+	fi
+
+# Reports and pictures
+.PHONY: gui-image
+gui-image:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl ACU_IMAGE_ODB=$(CHECK_ODB) \
+		ACU_IMAGE=$(BUILD_DIR)/reports/placement.png RUN_LOG_NAME_STEM=save_image
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Targets kept by other parts of the project (model, crossing checks)
+-include $(sort $(wildcard mk/*.mk))

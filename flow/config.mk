@@ -1,0 +1,82 @@
+# Agnomen-ACU flow settings for OpenROAD-flow-scripts, by stage
+
+# Design
+ACU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ACU_REV ?= base
+ACU_RTL_DIR ?= $(ACU_ROOT)/rtl
+ACU_DESIGN_JSON = $(ACU_ROOT)/designs/$(ACU_REV).json
+ACU_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ACU_DESIGN_JSON)"))["files"]))')
+ACU_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ACU_DESIGN_JSON)"))["defines"]))')
+
+export DESIGN_NAME = agnomen_acu
+export DESIGN_NICKNAME = agnomen_acu
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = $(addprefix $(ACU_RTL_DIR)/,$(notdir $(ACU_FILES)))
+export VERILOG_DEFINES = $(addprefix -D,$(ACU_DEFINES))
+export SDC_FILE ?= $(ACU_ROOT)/flow/constraints/agnomen_acu.sdc
+
+# The SDC is read again after the clock tree, when ORFS no longer exports SDC_FILE
+export ACU_SDC := $(SDC_FILE)
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Every stage repairs both corners, and synthesis maps against the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Hierarchy is kept so that equal registers of different slots are never
+# merged and the channel cells keep their module names.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json; print(int(round(json.load(open("$(ACU_DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000)))')
+export REGION_SLOTS ?= 12
+export VERILOG_TOP_PARAMS = REGION_SLOTS $(REGION_SLOTS)
+
+# Floorplan
+include $(ACU_ROOT)/flow/outline.mk
+
+export MAKE_TRACKS = $(ACU_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(ACU_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+
+# Pins are fixed by the floorplan, so the IO placement step only copies the database
+export FOOTPRINT_TCL = $(ACU_ROOT)/flow/scripts/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export ACU_WEST_PIN_ORDER = $(ACU_ROOT)/flow/pins/west_pin_order.txt
+
+export POST_FLOORPLAN_TCL = $(ACU_ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(ACU_ROOT)/flow/scripts/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(ACU_ROOT)/flow/scripts/channel_cells.tcl
+export ACU_CHANNEL_ROWS ?= 10
+export PDN_TCL = $(ACU_ROOT)/flow/scripts/pdn.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export PLACE_DENSITY = 0.60
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(ACU_ROOT)/flow/scripts/post_global_place.tcl
+export ACU_SCAN_CHAINS = 8
+
+# Clock tree
+# Liberty's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ACU_ROOT)/flow/scripts/post_cts.tcl
+
+# Routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

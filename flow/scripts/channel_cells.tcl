@@ -1,0 +1,142 @@
+# Channel cells
+# Each bank's data registers, word clock gate and shared tie cells are locked
+# in place under its pins for the global placer, which the soft blockages keep
+# out of the channels.
+
+set block [ord::get_db_block]
+
+# Rows are cut at the banks and keep-outs first, since cut_rows leaves
+# alone any row that already holds a placed cell.
+cut_rows
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Row orientations, and the spans already taken in each row
+set ::row_orients {}
+foreach row [$block getRows] {
+  dict set ::row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set ::channel_spans {}
+
+proc place_locked {inst x row_bottom} {
+  set block [ord::get_db_block]
+  set first_row [lindex [$block getRows] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set origin [[$block getCoreArea] xMin]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$origin + round(double($x - $width / 2 - $origin) / $site_width) * $site_width}]
+  set spans [expr {[dict exists $::channel_spans $row_bottom] ? [dict get $::channel_spans $row_bottom] : {}}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $spans {
+      lassign $span left right
+      if {$x < $right && $x + $width > $left} {
+        set x $right
+        set moved 1
+      }
+    }
+  }
+  dict lappend ::channel_spans $row_bottom [list $x [expr {$x + $width}]]
+  $inst setOrient [dict get $::row_orients $row_bottom]
+  $inst setLocation $x $row_bottom
+  $inst setPlacementStatus LOCKED
+}
+
+# A bank's pin position and the row at a given depth from its pin edge
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc row_from_pins {bank depth} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set box [$bank getBBox]
+  if {[$bank getOrient] eq "MX"} {
+    set first [expr {$core_bottom + int(ceil(double([$box yMax] - $core_bottom + [um 0.6]) / $row_height)) * $row_height}]
+    return [expr {$first + $depth * $row_height}]
+  }
+  set last [expr {$core_bottom + int(floor(double([$box yMin] - $core_bottom - [um 0.6]) / $row_height)) * $row_height}]
+  return [expr {$last - ($depth + 1) * $row_height}]
+}
+
+set fixed_registers 0
+set shared_ties 0
+set removed_ties 0
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend banks $inst }
+}
+foreach bank $banks {
+  # Data registers under the A_DOUT pins, odd bits one row further in
+  set gates {}
+  foreach iterm [$bank getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} { lappend loads $load }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![[[$load getInst] getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+      utl::warn FLW 912 "[$bank getName]/[[$iterm getMTerm] getName] does not drive one register"
+      continue
+    }
+    regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> bit
+    set register [$load getInst]
+    place_locked $register [pin_x $iterm] [row_from_pins $bank [expr {$bit % 2}]]
+    incr fixed_registers
+    set clock_driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [[[$clock_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict set gates [$clock_driver getInst] 1
+    }
+  }
+
+  # Word clock gate beside the bank's clock pin
+  dict for {gate unused} $gates {
+    place_locked $gate [pin_x [$bank findITerm A_CLK]] [row_from_pins $bank 4]
+  }
+
+  # Shared ties
+  # Tied inputs get one tie cell per eight pins, the fanout limit, instead
+  # of one each, sorted along the edge.
+  foreach {tie_master depth} {sg13g2_tielo 2 sg13g2_tiehi 3} {
+    set tied {}
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_master} {
+        lappend tied [list [pin_x $iterm] $iterm $driver]
+      }
+    }
+    set tied [lsort -integer -index 0 $tied]
+    for {set start 0} {$start < [llength $tied]} {incr start 8} {
+      set group [lrange $tied $start [expr {$start + 7}]]
+      lassign [lindex $group 0] first_x keeper_iterm keeper
+      set keeper_net [$keeper getNet]
+      set sum 0
+      foreach member $group {
+        lassign $member x iterm driver
+        incr sum $x
+        if {[$driver getNet] ne $keeper_net} {
+          set old_net [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $keeper_net
+          if {[llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+            incr removed_ties
+          }
+        }
+      }
+      place_locked [$keeper getInst] [expr {$sum / [llength $group]}] [row_from_pins $bank $depth]
+      incr shared_ties
+    }
+  }
+}
+puts "Channel cells: $fixed_registers data registers, $shared_ties shared ties\
+  ($removed_ties ties removed)"

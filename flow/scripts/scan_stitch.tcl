@@ -1,0 +1,142 @@
+# Scan chains, stitched by location after global placement
+# Chains 0 to 6 take the clk registers and chain 7 the hclk registers, so no
+# chain crosses a clock. Each chain runs south down one half of a vertical
+# strip and back north up the other, so it starts and ends near the scan
+# pins on the north edge.
+
+source [file join [file dirname [info script]] sync_stages.tcl]
+
+set block [ord::get_db_block]
+set chain_count $::env(ACU_SCAN_CHAINS)
+
+# Registers by clock
+set domain {}
+foreach clock {clk hclk} {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $domain $inst]} {
+      utl::error FLW 930 "[$inst getName] is clocked by both clocks"
+    }
+    dict set domain $inst $clock
+  }
+}
+set registers {clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![dict exists $domain $inst]} {
+    utl::error FLW 931 "scan register [$inst getName] has no clock"
+  }
+  dict lappend registers [dict get $domain $inst] $inst
+}
+
+# U-shaped order in vertical strips of equal count
+proc strip_chains {insts strips} {
+  set located {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  set located [lsort -integer -index 0 $located]
+  set chains {}
+  set total [llength $located]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $located [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 1 [lrange $members $half end]]
+    lappend chains [lmap item [concat $down $up] {lindex $item 2}]
+  }
+  return $chains
+}
+
+set chains [concat [strip_chains [dict get $registers clk] [expr {$chain_count - 1}]] \
+  [strip_chains [dict get $registers hclk] 1]]
+set chain_clocks [concat [lrepeat [expr {$chain_count - 1}] clk] hclk]
+
+# No chain ends in a synchronizer
+# The last register of a chain drives scan_out, and a synchronizer there
+# would take its capture from another clock's path.
+lassign [sync_registers $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_NAME)] first_stages later_stages
+set sync_set {}
+foreach inst [concat $first_stages $later_stages] { dict set sync_set $inst 1 }
+set reordered {}
+foreach chain $chains {
+  set last [expr {[llength $chain] - 1}]
+  while {$last >= 0 && [dict exists $sync_set [lindex $chain $last]]} { incr last -1 }
+  if {$last < 0} {
+    utl::error FLW 932 "a scan chain holds only synchronizer registers"
+  }
+  set tail [lindex $chain $last]
+  lappend reordered [concat [lreplace $chain $last $last] [list $tail]]
+}
+set chains $reordered
+
+# The net behind an input port, after the port buffer if there is one
+proc port_input_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# Drive an output port from a net in place of its tie cell
+proc drive_output_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set load $bterm
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set buffer [$driver getInst]
+    if {[string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      set load [$buffer findITerm A]
+    }
+  }
+  set tie_net [$load getNet]
+  $load disconnect
+  $load connect $net
+  set tie [$tie_net getFirstOutput]
+  if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    if {[string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Stitch
+set enable_net [port_input_net scan_en]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain clock length first last"
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [lindex $chains $index]
+  set previous [port_input_net "scan_in\[$index\]"]
+  foreach inst $chain {
+    foreach {pin net} [list SCE $enable_net SCD $previous] {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      $iterm connect $net
+    }
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    }
+    set previous [$q getNet]
+  }
+  drive_output_port "scan_out\[$index\]" $previous
+  puts $report "$index [lindex $chain_clocks $index] [llength $chain]\
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+  puts "Scan chain $index ([lindex $chain_clocks $index]): [llength $chain] registers"
+}
+close $report
