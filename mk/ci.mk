@@ -6,6 +6,7 @@
 CI_DIR := build/ci
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
+CI_BENCH_CHECKS := lock,design,bench
 CI_STEPS := bench-base bench-final flow-base placed-base early-base floorplan-base
 
 # $(1) step, $(2) command
@@ -29,20 +30,22 @@ ci-steps:
 
 # Testbench on the RTL
 ci-bench-base ci-bench-final: ci-bench-%:
-	$(call ci_step,bench-$*,$(CI_SIGNOFF) -D variant=$* --only lock,design,bench --out $(CI_DIR)/$*-bench)
+	$(call ci_step,bench-$*,$(CI_SIGNOFF) -D variant=$* --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/$*-bench)
 
 # Physical flow through global placement
+# The flow's own make runs its steps as goals in order, so it gets -j1 and
+# leaves the parallel jobs to the steps above.
 ci-flow-base:
-	$(call ci_step,flow-base,$(MAKE) ci-flow REV=base)
+	$(call ci_step,flow-base,$(MAKE) -j1 ci-flow REV=base)
 
 ci-placed-base: ci-flow-base
-	$(call ci_step,placed-base,$(MAKE) check-placed REV=base)
+	$(call ci_step,placed-base,$(MAKE) -j1 check-placed REV=base)
 
 ci-early-base: ci-flow-base
 	$(call ci_step,early-base,$(CI_SIGNOFF) -D variant=base --early $(CI_PLACED_ODB) --out $(CI_DIR)/base-early)
 
 ci-floorplan-base: ci-flow-base
-	$(call ci_step,floorplan-base,$(MAKE) check-floorplan REV=base)
+	$(call ci_step,floorplan-base,$(MAKE) -j1 check-floorplan REV=base)
 
 # Constraints, macros and supplies on the placed database
 check-placed:
