@@ -26,7 +26,7 @@ module acu_cfg #(
     output wire [7:0]                 cfg_index,
     output wire [47:0]                cfg_wdata,
     input  wire                       cfg_grant,
-    input  wire [48*REGION_SLOTS-1:0] slot_word,
+    input  wire [47:0]                slot_readback,
     input  wire [31:0]                context_word,
     output wire                       lock_enable,
     output wire [7:0]                 lock_stream,
@@ -190,25 +190,13 @@ module acu_cfg #(
     assign lock_stream = lock[7:0];
 
     // Read data
-    reg  [47:0] slot_selected;
     reg  [47:0] rdata;
     reg         error;
     wire [47:0] rdata_next;
     wire        response_load;
     wire        response_clk;
 
-    integer index;
-
-    always @(*) begin
-        slot_selected = 48'd0;
-        for (index = 0; index < REGION_SLOTS; index = index + 1) begin
-            if (slot == index[3:0]) begin
-                slot_selected = slot_word[48*index +: 48];
-            end
-        end
-    end
-
-    assign rdata_next = (state == STATE_READ_TAKE) ? (is_context ? {16'd0, context_word} : slot_selected) :
+    assign rdata_next = (state == STATE_READ_TAKE) ? (is_context ? {16'd0, context_word} : slot_readback) :
                         (is_lock ? {38'd0, held, lock} : 48'd0);
     assign response_load = (state == STATE_DECODE) | (state == STATE_READ_TAKE);
 

@@ -14,7 +14,9 @@ module acu_region_slot (
     input  wire        e1_privileged,
     input  wire [19:0] first_granule,
     input  wire [19:0] last_granule,
-    output wire [47:0] word,
+    input  wire        read_select,
+    input  wire [47:0] read_chain_in,
+    output wire [47:0] read_chain_out,
     output reg         hit,
     output reg         allowed,
     output reg         secure,
@@ -36,7 +38,10 @@ module acu_region_slot (
         word_q <= rdata;
     end
 
-    assign word = word_q;
+    // Configuration read-back
+    // The slots pass the selected word along the column as an OR chain, so a
+    // single 48-bit bus leaves the column instead of one per slot.
+    assign read_chain_out = read_chain_in | (word_q & {48{read_select}});
 
     // Operand copies
     wire        operand_clk;

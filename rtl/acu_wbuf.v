@@ -90,6 +90,34 @@ module acu_wbuf (
 
     assign fifo_head = fifo_entries[W_WIDTH*fifo_read_pointer +: W_WIDTH];
 
+    // Routing input register
+    // The push is decided late in the cycle by the ordering tracker's exit
+    // test, so we register it before it reaches the queue's clock gates.
+    reg         push_q;
+    reg         pass_q;
+    reg  [70:0] payload_q;
+    wire        push_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_q <= 1'b0;
+        end else begin
+            push_q <= route_push;
+        end
+    end
+
+    acu_clock_gate u_push_gate (
+        .clk         (clk),
+        .enable      (route_push),
+        .test_enable (test_enable),
+        .gated_clk   (push_clk)
+    );
+
+    always @(posedge push_clk) begin
+        pass_q <= route_pass;
+        payload_q <= route_payload;
+    end
+
     // Routing queue
     // An entry is {pass, len, id, stream, addr}, and its low 46 bits are laid
     // out as in a syndrome.
@@ -104,8 +132,8 @@ module acu_wbuf (
     wire                        route_valid;
     wire                        route_pop;
 
-    assign route_new = {route_pass, route_payload[45:38], route_payload[5:0], route_payload[70:63],
-                        route_payload[37:6]};
+    assign route_new = {pass_q, payload_q[45:38], payload_q[5:0], payload_q[70:63],
+                        payload_q[37:6]};
 
     generate
         for (place = 0; place < ROUTES; place = place + 1) begin : gen_route
@@ -116,7 +144,7 @@ module acu_wbuf (
 
             acu_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (route_push & (route_write_pointer == PLACE)),
+                .enable      (push_q & (route_write_pointer == PLACE)),
                 .test_enable (test_enable),
                 .gated_clk   (gated_clk)
             );
@@ -135,8 +163,8 @@ module acu_wbuf (
             route_write_pointer <= 4'd0;
             route_read_pointer <= 4'd0;
         end else begin
-            route_count <= route_count + {4'd0, route_push} - {4'd0, route_pop};
-            route_write_pointer <= route_write_pointer + {3'd0, route_push};
+            route_count <= route_count + {4'd0, push_q} - {4'd0, route_pop};
+            route_write_pointer <= route_write_pointer + {3'd0, push_q};
             route_read_pointer <= route_read_pointer + {3'd0, route_pop};
         end
     end
@@ -157,7 +185,7 @@ module acu_wbuf (
     wire       head_clk;
 
     assign next_valid = (route_count > 5'd1);
-    assign head_load = (!route_valid & route_push) | (route_pop & (next_valid | route_push));
+    assign head_load = (!route_valid & push_q) | (route_pop & (next_valid | push_q));
 
     acu_clock_gate u_head_gate (
         .clk         (clk),
@@ -171,8 +199,8 @@ module acu_wbuf (
             head_pass <= route_next[54];
             head_length <= route_next[53:46];
         end else begin
-            head_pass <= route_pass;
-            head_length <= route_payload[45:38];
+            head_pass <= pass_q;
+            head_length <= payload_q[45:38];
         end
     end
 

@@ -485,11 +485,15 @@ module agnomen_acu #(
     );
 
     // Region slots (E2 and E3)
-    wire [48*REGION_SLOTS-1:0] slot_word;
+    wire [48*REGION_SLOTS+47:0] slot_read_chain;
+    wire [47:0]                 slot_readback;
     wire [REGION_SLOTS-1:0]    slot_hit;
     wire [REGION_SLOTS-1:0]    slot_allowed;
     wire [REGION_SLOTS-1:0]    slot_secure;
     wire [REGION_SLOTS-1:0]    slot_deny_fault;
+
+    assign slot_read_chain[47:0] = 48'd0;
+    assign slot_readback = slot_read_chain[48*REGION_SLOTS +: 48];
 
     generate
         for (slot = 0; slot < REGION_SLOTS; slot = slot + 1) begin : gen_slot
@@ -504,7 +508,9 @@ module agnomen_acu #(
                 .e1_privileged (e1_payload[56]),
                 .first_granule (e1_first_granule),
                 .last_granule  (e1_last_granule),
-                .word          (slot_word[48*slot +: 48]),
+                .read_select   (cfg_bank == slot),
+                .read_chain_in (slot_read_chain[48*slot +: 48]),
+                .read_chain_out(slot_read_chain[48*slot+48 +: 48]),
                 .hit           (slot_hit[slot]),
                 .allowed       (slot_allowed[slot]),
                 .secure        (slot_secure[slot]),
@@ -758,7 +764,7 @@ module agnomen_acu #(
         .cfg_index               (cfg_index),
         .cfg_wdata               (cfg_wdata),
         .cfg_grant               (cfg_grant),
-        .slot_word               (slot_word),
+        .slot_readback           (slot_readback),
         .context_word            (context_word),
         .lock_enable             (lock_enable),
         .lock_stream             (lock_stream),
