@@ -208,6 +208,7 @@ module agnomen_acu #(
     wire [1:0]            unused_count_s_w;
     wire [1:0]            unused_count_s_b;
     wire [1:0]            unused_count_s_r;
+    wire                  up_r_last_raw;
 
     acu_axi_slice #(.WIDTH(ADDR_WIDTH), .DEPTH(2)) u_slice_s_aw (
         .clk         (clk),
@@ -277,7 +278,7 @@ module agnomen_acu #(
         .in_data     (up_r_data),
         .out_valid   (s_axi_rvalid),
         .out_ready   (s_axi_rready),
-        .out_data    ({s_axi_rlast, s_axi_rresp, s_axi_rdata, s_axi_rid}),
+        .out_data    ({up_r_last_raw, s_axi_rresp, s_axi_rdata, s_axi_rid}),
         .count       (unused_count_s_r)
     );
 
@@ -302,6 +303,7 @@ module agnomen_acu #(
     wire [1:0]            unused_count_m_w;
     wire [1:0]            unused_count_m_b;
     wire [1:0]            unused_count_m_r;
+    wire                  down_w_last_raw;
 
     acu_axi_slice #(.WIDTH(ADDR_WIDTH), .DEPTH(3)) u_slice_m_aw (
         .clk         (clk),
@@ -343,7 +345,7 @@ module agnomen_acu #(
         .in_data     (down_w_data),
         .out_valid   (m_axi_wvalid),
         .out_ready   (m_axi_wready),
-        .out_data    ({m_axi_wlast, m_axi_wstrb, m_axi_wdata}),
+        .out_data    ({down_w_last_raw, m_axi_wstrb, m_axi_wdata}),
         .count       (unused_count_m_w)
     );
 
@@ -374,6 +376,12 @@ module agnomen_acu #(
         .out_data    (down_r_data),
         .count       (unused_count_m_r)
     );
+
+    // LAST outputs
+    // The slices' data registers have no reset, so LAST is qualified by
+    // VALID to keep it known from reset on, as the other control outputs are.
+    assign s_axi_rlast = s_axi_rvalid & up_r_last_raw;
+    assign m_axi_wlast = m_axi_wvalid & down_w_last_raw;
 
     // Walk entry (E0 to E1) and the memory port
     wire                  read_credit_return;
