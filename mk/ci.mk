@@ -7,7 +7,7 @@ CI_DIR := build/ci
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
 CI_BENCH_CHECKS := lock,design,bench,mutants
-CI_STEPS := bench-base bench-final flow-base placed-base early-base floorplan-base
+CI_STEPS := bench-base bench-final xcheck-base xcheck-final flow-base placed-base early-base floorplan-base
 
 # $(1) step, $(2) command
 define ci_step
@@ -31,6 +31,10 @@ ci-steps:
 # Testbench on the RTL
 ci-bench-base ci-bench-final: ci-bench-%:
 	$(call ci_step,bench-$*,$(CI_SIGNOFF) -D variant=$* --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/$*-bench)
+
+# Four-state check of the control outputs after reset
+ci-xcheck-base ci-xcheck-final: ci-xcheck-%:
+	$(call ci_step,xcheck-$*,tests/xcheck/run.sh $*)
 
 # Physical flow through global placement
 # The flow's own make runs its steps as goals in order, so it gets -j1 and
