@@ -60,7 +60,10 @@ export ACU_WEST_PIN_ORDER = $(ACU_ROOT)/flow/pins/west_pin_order.txt
 export POST_FLOORPLAN_TCL = $(ACU_ROOT)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ACU_ROOT)/flow/scripts/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(ACU_ROOT)/flow/scripts/channel_cells.tcl
-export ACU_CHANNEL_ROWS ?= 10
+# Thirteen rows per channel: at the mouth about 96 register outputs and 57
+# broadcast inputs run along each channel, and the banks leave it no other
+# horizontal track, while the cells there fill only a third of ten rows.
+export ACU_CHANNEL_ROWS ?= 13
 export PDN_TCL = $(ACU_ROOT)/flow/scripts/pdn.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export PLACE_DENSITY = 0.60

@@ -140,3 +140,75 @@ foreach bank $banks {
 }
 puts "Channel cells: $fixed_registers data registers, $shared_ties shared ties\
   ($removed_ties ties removed)"
+
+# Channel buffers for the broadcast inputs
+# Address, read enable and write data reach every bank from walk entry. Each
+# channel gets its own buffer at the mouth for the two banks that face it, so
+# that no net joins two channels: the banks block every vertical layer, and
+# only a detour out of one mouth and into the next could route such a net.
+# The buffers are kept from the global placer's buffer removal until it ends.
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc bank_channel {bank channels} {
+  set box [$bank getBBox]
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {abs([$box yMax] - $y0) <= [um 1] || abs([$box yMin] - $y1) <= [um 1]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+set broadcast {}
+foreach bank $banks {
+  set channel [bank_channel $bank $channels]
+  if {$channel < 0} continue
+  foreach iterm [$bank getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "A_CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend broadcast $net [list $channel $iterm]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set channel_buffers 0
+set slots {}
+dict for {net loads} $broadcast {
+  set by_channel {}
+  foreach load $loads {
+    dict lappend by_channel {*}$load
+  }
+  if {[dict size $by_channel] < 2} continue
+  dict for {channel iterms} $by_channel {
+    set name "channel${channel}_buffer_$channel_buffers"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $output setDoNotTouch 1
+    lassign [lindex $channels $channel] x0 y0
+    set slot [expr {[dict exists $slots $channel] ? [dict get $slots $channel] : 0}]
+    dict set slots $channel [expr {$slot + 1}]
+    set row_bottom [expr {$y0 + (2 + $slot % 6) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    place_locked $buffer [expr {$x0 + [um 2]}] $row_bottom
+    incr channel_buffers
+  }
+}
+puts "Channel buffers: $channel_buffers at the mouths of [llength $channels] channels"

@@ -1,9 +1,16 @@
 # Channel cells
-# They were locked for the global placer only, so legalization and repair may move them.
+# They were locked and kept for the global placer only, so legalization and
+# repair may move and resize them.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] share_ties.tcl]

@@ -29,12 +29,37 @@ foreach inst [$block getInsts] {
   dict lappend registers [dict get $domain $inst] $inst
 }
 
+# Channels, where the chain must enter and leave by the mouth
+set ::channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Sort key: height, except that a channel's registers count at its middle,
+# east along its lower half and back west along its upper half
+proc chain_key {x y} {
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set middle [expr {($y0 + $y1) / 2}]
+      set along [expr {$y < $middle ? $x - $x0 : 2 * ($x1 - $x0) - ($x - $x0)}]
+      return [expr {wide($middle) * 10000000 + $along}]
+    }
+  }
+  return [expr {wide($y) * 10000000}]
+}
+
 # U-shaped order in vertical strips of equal count
 proc strip_chains {insts strips} {
   set located {}
   foreach inst $insts {
     set box [$inst getBBox]
-    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend located [list $x [chain_key $x $y] $inst]
   }
   set located [lsort -integer -index 0 $located]
   set chains {}
