@@ -43,7 +43,7 @@ digest = $(shell (echo $(1); cat $(2); $(3)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call digest,$(TOOLS) $(NUM_CORES) $(OVERRIDES),designs/$(REV).json $(RTL_FILES) $(SDC_FILE),$(call config_until,Floorplan))
 FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin_order.txt \
 	$(addprefix $(FLOW_SCRIPTS)/,tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
-GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
+GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
 CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
 ROUTE_HASH := $(call digest,$(CTS_HASH),flow/config.mk,)
@@ -87,7 +87,7 @@ route: cts
 final: route
 	$(call run_stage,final,6_final.odb,$(FINAL_HASH),do-finish do-gds)
 
-ci-flow: check-floorplan
+ci-flow: check-floorplan test-check-floorplan
 
 # Floorplan and scan check
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -113,10 +113,21 @@ test-check-floorplan: gpl
 	fi
 
 # Reports and pictures
-.PHONY: gui-image
-gui-image:
+.PHONY: report-place report-congestion image
+
+report-congestion: gpl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_congestion.tcl ACU_REPORT_ODB=$(CHECK_ODB) \
+		ACU_REPORT=$(BUILD_DIR)/reports/place_congestion.txt RUN_LOG_NAME_STEM=report_congestion
+
+report-place: gpl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl ACU_REPORT_ODB=$(CHECK_ODB) \
+		ACU_REPORT=$(BUILD_DIR)/reports/place_timing.txt RUN_LOG_NAME_STEM=report_place
+
+image: gpl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl ACU_IMAGE_ODB=$(CHECK_ODB) \
-		ACU_IMAGE=$(BUILD_DIR)/reports/placement.png RUN_LOG_NAME_STEM=save_image
+		ACU_IMAGE_RECTS=$(BUILD_DIR)/reports/placement_rects.txt RUN_LOG_NAME_STEM=save_image
+	klayout -zz -rd rects=$(BUILD_DIR)/reports/placement_rects.txt \
+		-rd image=$(BUILD_DIR)/reports/placement.png -r $(FLOW_SCRIPTS)/placement_image.py
 
 .PHONY: clean
 clean:
