@@ -7,7 +7,7 @@ They worked concrete cases through the plan and reported only faults that they
 could show.
 Every finding was accepted and the plan was changed.
 Two points could not be shown as faults and were left to the designers, and a
-second review of the unit contract found five more cases.
+second review of the plan found five more cases.
 Testbench runs are named by their ``+test`` argument, and the Murphi runs by
 their name in ``make model``.
 
