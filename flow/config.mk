@@ -60,10 +60,11 @@ export ACU_WEST_PIN_ORDER = $(ACU_ROOT)/flow/pins/west_pin_order.txt
 export POST_FLOORPLAN_TCL = $(ACU_ROOT)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ACU_ROOT)/flow/scripts/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(ACU_ROOT)/flow/scripts/channel_cells.tcl
-# Thirteen rows per channel: at the mouth about 96 register outputs and 57
-# broadcast inputs run along each channel, and the banks leave it no other
-# horizontal track, while the cells there fill only a third of ten rows.
-export ACU_CHANNEL_ROWS ?= 13
+# Fourteen rows per channel, the most that the core's height allows. At the
+# mouth about 96 register outputs, 48 write-data and 9 address and enable
+# nets run along each channel, which the banks leave no other horizontal
+# track, while the cells fill only a quarter of its rows.
+export ACU_CHANNEL_ROWS ?= 14
 export PDN_TCL = $(ACU_ROOT)/flow/scripts/pdn.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export PLACE_DENSITY = 0.60

@@ -416,13 +416,20 @@ foreach name {VDD VSS} {
   }
 }
 puts "Supply: $::supply_shapes bank supply pins checked for vias to Metal5"
-foreach bank $macros {
-  foreach iterm [$bank getITerms] {
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      fail "[$bank getName]/[[$iterm getMTerm] getName] is unconnected"
+      incr unconnected
+      if {[[$inst getMaster] isBlock]} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
     }
   }
+}
+if {$unconnected} {
+  fail "$unconnected supply pins are unconnected"
 }
 
 if {$failures} {
