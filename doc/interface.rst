@@ -335,7 +335,8 @@ The other registers answer with no wait state.
      - bits 31 to 0 of the region word; bits 47 to 32 go through STAGE
 
 All other offsets, including ``REGION + 4``, answer ERROR.
-Reset values are 0, except ID.
+Reset values are 0, except ID, and bits that a register does not define
+read 0.
 
 Context word
 ~~~~~~~~~~~~
