@@ -22,18 +22,18 @@ Records of the runs are in the files named in the last column.
      - utilization
      - record
    * - base, placement
-     - 688acc6
+     - 73db5ff
      - detailed placement
      - -0.111
      - -0.12
      - -0.022
      - not run
      - not run
-     - 38,231
+     - 38,273
      - 49.12%
      - place_base.png
    * - final, placement
-     - 688acc6
+     - 73db5ff
      - detailed placement
      - +0.021
      - 0.00
@@ -68,5 +68,6 @@ Records of the runs are in the files named in the last column.
 
 Cells placed count every instance of the placed database except the 13 SRAM
 macros (IHP needs no tap cells, and no fill is placed yet).
-The base and final rows come from the build folders ``build/base`` and
-``build/final`` of the flow at commit 73db5ff.
+The base and final rows come from a clean checkout of commit 73db5ff, built with
+``make place REV=... NUM_CORES=4`` and reported with ``make report-place`` on
+``3_place.odb`` and ``make check-floorplan``.

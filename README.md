@@ -37,8 +37,8 @@ ideal clocks, derates and uncertainty in, from `make report-place`.
 | W and R beats per 1,000 cycles | 1,000 each | 1,000 and 1,000 | 1,000 and 1,000 | bench, `+test=workload` |
 | check latency | at most 6 cycles | 6 | 6 | bench, `+test=workload` |
 | region slots | 10 to 14 | 12 | 12 | `REGION_SLOTS` |
-| cells after synthesis | about 29,500 placed (32,000 final) | 33,440 | 38,292 | `synth_stat.txt` |
-| cells placed | about 29,500 (32,000 final) | 38,231 | 43,213 | runs/README.rst |
+| cells after synthesis, macros included | about 29,500 placed (32,000 final) | 33,440 | 38,292 | `synth_stat.txt` |
+| cells placed | about 29,500 (32,000 final) | 38,273 | 43,213 | runs/README.rst |
 | utilization at first placement | 49% base, 53% final | 49.12% | 53.34% | `make check-floorplan` |
 | outline | 1.3:1 tall rectangle | die 1382.88 x 1799.28 um, core 1363.68 x 1784.16 um | same | flow/outline.mk |
 | pins | AXI4 west, the rest north | 612 west, 120 north | same | `make check-floorplan` |
