@@ -34,7 +34,10 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 RTL_FILES := $(addprefix $(ACU_RTL_DIR)/,$(notdir $(shell python3 -c \
 	'import json; print(" ".join(json.load(open("designs/$(REV).json"))["files"]))')))
 TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
-OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$v=$($v)))
+# Settings given on the command line count too, except those that name
+# only where results and reports go
+LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB
+OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$(if $(filter-out $(LOCATION_VARIABLES),$v),$v=$($v))))
 
 # The part of config.mk above the named section
 config_until = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk

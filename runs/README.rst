@@ -21,18 +21,40 @@ Records of the runs are in the files named in the last column.
      - cells placed
      - utilization
      - record
-   * - base, placement
+   * - base, placement C5
+     - 688acc6
+     - detailed placement
+     - -0.077
+     - -0.44
+     - -0.013
+     - 220 cells, 223 total (trial)
+     - not run
+     - 38,231
+     - 49.12%
+     - place_base_channels.rst, place_base.png
+   * - final, placement C5
+     - 688acc6
+     - detailed placement
+     - -0.068
+     - -0.18
+     - +0.030
+     - 96 cells (trial)
+     - not run
+     - 43,226
+     - 53.33%
+     - place_base_channels.rst
+   * - base, placement C4 (13-row channels)
      - 73db5ff
      - detailed placement
      - -0.111
      - -0.12
      - -0.022
-     - not run
+     - 1,148 cells (trial)
      - not run
      - 38,273
      - 49.12%
-     - place_base.png
-   * - final, placement
+     - place_base_channels.rst
+   * - final, placement C4 (13-row channels)
      - 73db5ff
      - detailed placement
      - +0.021
@@ -43,6 +65,50 @@ Records of the runs are in the files named in the last column.
      - 43,213
      - 53.34%
      -
+   * - base, C3
+     - 9f4b23b
+     - global placement
+     - not read
+     - not read
+     - not read
+     - 1,031 cells (trial)
+     - not run
+     - not counted
+     - 48.99%
+     - place_base_channels.rst
+   * - base, C2
+     - 9f4b23b
+     - global placement
+     - not read
+     - not read
+     - not read
+     - 5,180 cells (trial)
+     - not run
+     - not counted
+     - 48.99%
+     - place_base_channels.rst
+   * - base, O2 and C1
+     - 9f4b23b
+     - global placement
+     - +0.172
+     - 0.00
+     - -0.103
+     - 7,694 cells (trial)
+     - not run
+     - not counted
+     - 48.99%
+     - place_base_outline.rst, place_base_channels.rst
+   * - base, O1
+     - 9f4b23b
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - 51.15%
+     - place_base_outline.rst
    * - base, trial A
      - 96f31db
      - global route, stopped
@@ -68,6 +134,10 @@ Records of the runs are in the files named in the last column.
 
 Cells placed count every instance of the placed database except the 13 SRAM
 macros (IHP needs no tap cells, and no fill is placed yet).
+A trial overflow counts the congested cells of a global route of the placed
+database without repair (``make report-congestion``).
+The C5 rows were built with ``NUM_CORES=3`` from the flow at commit ab5b386,
+the C4 rows below them as stated next.
 The base and final rows come from a clean checkout of commit 73db5ff, built with
 ``make place REV=... NUM_CORES=4`` and reported with ``make report-place`` on
 ``3_place.odb`` and ``make check-floorplan``.
