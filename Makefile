@@ -1,12 +1,4 @@
-# Agnomen-ACU build
-#
-#   make place REV=final          synthesis, floorplan and placement of one revision
-#   make ci-flow REV=base         through global placement, then the floorplan check
-#
-# Each stage keeps a hash of its inputs (RTL, constraints, scripts, its share
-# of flow/config.mk and the tool versions) beside its database, and is skipped
-# while that hash still matches. File dates are never used, because the
-# checkout is laid out anew for every session.
+# Agnomen-ACU build, one revision at a time (REV=base or REV=final)
 
 REV ?= base
 BUILD_NAME ?= $(REV)
@@ -31,6 +23,10 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 
 # Stage hashes
+# Each stage keeps a hash of its inputs (RTL, constraints, scripts, its share
+# of flow/config.mk and the tool versions) beside its database, and is skipped
+# while that hash still matches. File dates are never used, because the
+# checkout is laid out anew for every session.
 RTL_FILES := $(addprefix $(ACU_RTL_DIR)/,$(notdir $(shell python3 -c \
 	'import json; print(" ".join(json.load(open("designs/$(REV).json"))["files"]))')))
 TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)

@@ -49,7 +49,7 @@ Records of the runs are in the files named in the last column.
      - -0.111
      - -0.12
      - -0.022
-     - 1,148 cells (trial)
+     - 1,148 cells (trial, NUM_CORES=3)
      - not run
      - 38,273
      - 49.12%

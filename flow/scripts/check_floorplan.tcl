@@ -1,7 +1,4 @@
-# Floorplan and scan check of a placed database
-# Holds the outline, memory column, keep-outs, pins, scan chains, routing
-# layers and supply layers to the plan, and reports the cells in each
-# channel. Any miss fails the run.
+# Floorplan and scan check of a placed database; any miss fails the run
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] sync_stages.tcl]
