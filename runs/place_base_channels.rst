@@ -155,6 +155,25 @@ read-back chain, 80 ps short before repair.
 Hold with ideal clocks says little: the SRAM input hold of 0.84 to 1.02 ns
 appears only with the tree's real slew.
 
+The scan chains, stitched by location after global placement, hold these
+registers (the check traces each one from ``scan_in`` to ``scan_out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - chains 0 to 6 (``clk``)
+     - chain 7 (``hclk``)
+     - scan registers
+   * - base
+     - 1,168 or 1,169 each
+     - 185
+     - 8,363
+   * - final
+     - 1,242 or 1,243 each
+     - 185
+     - 8,885
+
 Not done: the clock tree and detailed routing of this floorplan.
 The tree builder clusters sinks by distance, so it may join the clock pins
 of two channels as the placer did with the data, and its clusters need the

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ACU_REPORT_ODB)] 2_floorplan.sdc
 set rpt $::env(REPORTS_DIR)/congestion_gpl.rpt
-global_route -allow_congestion -congestion_report_file $rpt
+global_route -allow_congestion -verbose -congestion_report_file $rpt
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
