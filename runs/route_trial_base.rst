@@ -58,14 +58,11 @@ compares sit at the mouths, so 40 bits a slot (80 a channel) run the length of
 the channel beside the 48 write-data and 8 address bits that every bank needs.
 A 40 um channel has about 95 horizontal tracks on Metal3 and fewer on Metal5.
 
-The fix we take next is to place the word registers at the mouths beside the
-compares, so that only the 48 SRAM output nets of each slot run along the
-channel, and to give the channels the 54 um of spare core height at the column's
-ends.
-The SRAM read path has 1.2 ns of slack at placement (base place report), which
-covers the longer output nets.
-This is a floorplan change in the flow's channel cell script, and it is not yet
-made.
+Placing the word registers at the mouths would not relieve the channel,
+because the banks' 48 outputs would then run its length in place of the
+registers' outputs, and it would spend the read path's slack.
+The channels were widened instead, to 14 rows, which took a trial global route
+of the placed base down to 223 overflow (run C5 in place_base_channels.rst).
 
 .. list-table:: Figures
    :header-rows: 1

@@ -20,7 +20,7 @@ south, and the logic coloured by unit.
 
 **Status: not signed off.** Both revisions are placed. The clock tree and
 global route have been tried on the base only, and global routing does not
-yet converge (see [runs/route_trial_base.rst](runs/route_trial_base.rst)).
+yet finish without overflow (see [runs/route_trial_base.rst](runs/route_trial_base.rst)).
 No revision has a routed database, GDS or a whole sign-off run.
 
 ## Targets and results
@@ -76,9 +76,10 @@ Open:
 - `REGION_SLOTS` is kept at the planned 12. Fewer slots would come nearer the
   specification's 29,500 cells, but cannot reach it (see above), and the choice
   is left for review.
-- Global routing of the base overflows at the channels' mouths; the next
-  floorplan step moves the slot word registers to the mouths
-  (runs/route_trial_base.rst).
+- Global routing of the base still overflows at the channels' mouths: 1,803
+  with 40 um channels after the tree (runs/route_trial_base.rst), 223 in a
+  trial route of the placed base with 14-row channels
+  (runs/place_base_channels.rst).
 - Clock tree with the SRAM clock offset, routing, GDS, hand-off views and the
   whole `signoff run` of both revisions; the database compare between the
   revisions; the scan shift simulation; gate-level simulation.
