@@ -103,6 +103,20 @@ outline leaves beyond the column.
      - 96
      - 84
      - 10 to 20
+   * - C6
+     - 688acc6
+     - 14 rows, buffers west of the mouths
+     - detailed placement
+     - 83
+     - 75
+     - 9 to 18
+   * - C6 final
+     - 688acc6
+     - 14 rows, buffers west of the mouths
+     - detailed placement
+     - 87
+     - 81
+     - 10 to 16
 
 In C4, 985 of the 1,073 cells over the column lay within 100 um of the mouths,
 on the channel buffers' nets and the slots' ``base`` and ``limit`` bits.
@@ -110,48 +124,66 @@ Fourteen rows are the most that the core's height holds: the column is now
 1,765.88 um tall in the 1,784.16 um core, 9.14 um from each end.
 A fifteenth row would need 1,788.6 um.
 
-Figures of C5
+In C5 the channel buffers still stood just inside the mouths, within the
+first global-route cell over the banks, so the nets that feed them from one
+mouth to the next ran north and south over the banks' west edge.
+C6 puts them in columns 3 um apart just west of each mouth, on the channel's
+rows, and the six channels' buffer inputs now run beside the column.
+A count of the nets that join cells of two channels fell from 92 to 11 in the
+placed base: the clock, which the tree will split, and the scan enable's
+buffer tree to the word clock gates.
+
+Figures of C6
 -------------
 
-The trial global route of the placed base (7 minutes on 3 threads)::
+The trial global route of the placed base::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   Metal2          273210        139148           50.93%             1 /  1 / 45
-   Metal3          332594        155534           46.76%             1 /  1 / 105
-   Metal4          279234         47127           16.88%             1 /  1 / 18
-   Metal5          312712         29344            9.38%             2 /  0 / 55
-   Total          1197750        371153           30.99%             5 /  3 / 223
+   Metal2          273210        137117           50.19%             0 /  1 /  3
+   Metal3          332594        152229           45.77%             4 /  0 / 57
+   Metal4          279234         46358           16.60%             0 /  1 /  2
+   Metal5          312712         30026            9.60%             3 /  0 / 52
+   Total          1197750        365730           30.53%             7 /  2 / 114
 
 The floorplan check on the placed base (``make check-floorplan``)::
 
    Column: 1765.88 um tall in a 1784.16 um core, 9.14 um from the south and 9.14 um from the north edge
    Channel  soft   cells  area_um2  of_which_unrelated_um2
-   0        yes    225    7183      0
-   1        yes    239    7285      0
+   0        yes    168    6666      0
+   1        yes    182    6768      0
    ...
    Floorplan check: passed
 
-Each channel holds about 7,200 um2 of cells (96 data registers, two word
-clock gates, shared ties and 57 channel buffers) in 31,600 um2 of rows, so
-the hold cells of the SRAM inputs (about 1,900 um2 a channel) will fit.
+Each channel holds about 6,700 um2 of cells (96 data registers, two word
+clock gates, shared ties and the registers' repair buffers) in 31,600 um2 of
+rows, so the hold cells of the SRAM inputs (about 1,900 um2 a channel) will
+fit.
 
 The place report at the slow corner in ``func`` mode, clocks ideal, after the
 placement stage's electrical repair and before any timing repair::
 
-   func setup: WNS -0.077 ns, TNS -0.44 ns (slow corner)
-   func hold: WNS -0.013 ns (fast corner, ideal clocks)
-   SRAM A_ADDR* setup slack 1.298 ns (slow), hold slack 0.286 ns (fast)
-   SRAM A_REN   setup slack 1.718 ns (slow), hold slack 0.490 ns (fast)
-   SRAM A_MEN   setup slack 1.703 ns (slow), hold slack 0.809 ns (fast)
-   SRAM A_WEN   setup slack 1.495 ns (slow), hold slack 0.605 ns (fast)
-   SRAM A_DIN*  setup slack 2.171 ns (slow), hold slack -0.013 ns (fast)
+   func setup: WNS -0.069 ns, TNS -0.09 ns (slow corner)
+   func hold: WNS 0.050 ns (fast corner, ideal clocks)
+   SRAM A_ADDR* setup slack 1.769 ns (slow), hold slack 0.309 ns (fast)
+   SRAM A_REN   setup slack 2.376 ns (slow), hold slack 0.671 ns (fast)
+   SRAM A_MEN   setup slack 1.628 ns (slow), hold slack 0.869 ns (fast)
+   SRAM A_WEN   setup slack 0.789 ns (slow), hold slack 0.656 ns (fast)
+   SRAM A_DIN*  setup slack 3.007 ns (slow), hold slack 0.070 ns (fast)
    SRAM read to E2: worst slack 1.205 ns (slow)
 
 The read path keeps the plan's 1.1 ns.
-The entry cycle to ``A_ADDR`` has 1.3 ns, more than the 0.6 ns SRAM clock
-offset that the plan reserves for hold.
+The entry cycle to ``A_ADDR`` has 1.8 ns, more than the 0.6 ns SRAM clock
+offset that the plan reserves for hold, and ``A_WEN``, the tightest
+enable, 0.8 ns.
 The worst setup paths end at ``u_cfg/rdata`` at the end of the region
-read-back chain, 80 ps short before repair.
+read-back chain, 70 ps short before repair.
+In the final revision (WNS -0.564 ns, TNS -4.33 ns) the worst paths are the
+ordering tracker's one-cycle loop, from the E4 register through 17 levels to
+the stall queue head (``u_order/gen_direction[1].head_id``), with an
+``o21ai_1`` driving 80 fF in 1.05 ns and chains of ``buf_1``.
+In C5 the same loop had come out at -0.068 ns, so placement alone moves it
+by half a nanosecond; timing repair after the tree will size it, and it is
+the path to watch.
 Hold with ideal clocks says little: the SRAM input hold of 0.84 to 1.02 ns
 appears only with the tree's real slew.
 

@@ -143,10 +143,12 @@ puts "Channel cells: $fixed_registers data registers, $shared_ties shared ties\
 
 # Channel buffers for the broadcast inputs
 # Address, read enable and write data reach every bank from walk entry. Each
-# channel gets its own buffer at the mouth for the two banks that face it, so
-# that no net joins two channels: the banks block every vertical layer, and
-# only a detour out of one mouth and into the next could route such a net.
-# The buffers are kept from the global placer's buffer removal until it ends.
+# channel gets its own buffer just west of its mouth for the two banks that
+# face it, so that no net joins two channels: the banks block every vertical
+# layer, and only a detour out of one mouth and into the next could route
+# such a net. The buffers stand in columns 3 um apart on the channel's rows,
+# so the nets that feed them run north and south beside the column.
+# They are kept from the global placer's buffer removal until it ends.
 set channels {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -206,8 +208,9 @@ dict for {net loads} $broadcast {
     lassign [lindex $channels $channel] x0 y0
     set slot [expr {[dict exists $slots $channel] ? [dict get $slots $channel] : 0}]
     dict set slots $channel [expr {$slot + 1}]
-    set row_bottom [expr {$y0 + (2 + $slot % 6) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-    place_locked $buffer [expr {$x0 + [um 2]}] $row_bottom
+    set row_bottom [expr {$y0 + ($slot % $::env(ACU_CHANNEL_ROWS)) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set column [expr {$slot / $::env(ACU_CHANNEL_ROWS)}]
+    place_locked $buffer [expr {$x0 - [um 3.92] - $column * [um 3.0]}] $row_bottom
     incr channel_buffers
   }
 }
