@@ -21,6 +21,28 @@ Records of the runs are in the files named in the last column.
      - cells placed
      - utilization
      - record
+   * - base, placement C7
+     - 688acc6
+     - detailed placement
+     - -0.165
+     - -1.14
+     - +0.042
+     - 83 cells, 112 total (trial)
+     - not run
+     - 38,295
+     - 49.12%
+     - place_base_channels.rst, place_base.png
+   * - final, placement C7
+     - 688acc6
+     - detailed placement
+     - -0.399
+     - -2.64
+     - +0.002
+     - 80 cells, 114 total (trial)
+     - not run
+     - 43,228
+     - 53.33%
+     - place_base_channels.rst
    * - base, placement C6
      - 688acc6
      - detailed placement
@@ -31,7 +53,7 @@ Records of the runs are in the files named in the last column.
      - not run
      - 38,249
      - 49.12%
-     - place_base_channels.rst, place_base.png
+     - place_base_channels.rst
    * - final, placement C6
      - 688acc6
      - detailed placement
@@ -53,7 +75,7 @@ Records of the runs are in the files named in the last column.
      - not run
      - 38,231
      - 49.12%
-     - place_base_channels.rst, place_base.png
+     - place_base_channels.rst
    * - final, placement C5
      - 688acc6
      - detailed placement
@@ -158,8 +180,9 @@ Cells placed count every instance of the placed database except the 13 SRAM
 macros (IHP needs no tap cells, and no fill is placed yet).
 A trial overflow counts the congested cells of a global route of the placed
 database without repair (``make report-congestion``).
-The C5 and C6 rows were built with ``NUM_CORES=3``, C5 from the flow at commit
-ab5b386 and C6 from the commit that records it, the C4 rows as stated next.
+The C5 to C7 rows were built with ``NUM_CORES=3``, C5 from the flow at commit
+ab5b386 and C6 and C7 from the commits that record them, the C4 rows as
+stated next.
 The base and final rows come from a clean checkout of commit 73db5ff, built with
 ``make place REV=... NUM_CORES=4`` and reported with ``make report-place`` on
 ``3_place.odb`` and ``make check-floorplan``.

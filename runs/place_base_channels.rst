@@ -117,6 +117,20 @@ outline leaves beyond the column.
      - 87
      - 81
      - 10 to 16
+   * - C7
+     - 688acc6
+     - C6, with channel buffers for the scan and word gate enables
+     - detailed placement
+     - 83
+     - 76
+     - 9 to 15
+   * - C7 final
+     - 688acc6
+     - as C7
+     - detailed placement
+     - 80
+     - 73
+     - 8 to 16
 
 In C4, 985 of the 1,073 cells over the column lay within 100 um of the mouths,
 on the channel buffers' nets and the slots' ``base`` and ``limit`` bits.
@@ -130,20 +144,23 @@ mouth to the next ran north and south over the banks' west edge.
 C6 puts them in columns 3 um apart just west of each mouth, on the channel's
 rows, and the six channels' buffer inputs now run beside the column.
 A count of the nets that join cells of two channels fell from 92 to 11 in the
-placed base: the clock, which the tree will split, and the scan enable's
-buffer tree to the word clock gates.
+placed base: the clock, which the tree will split, and the placer's buffer
+trees for the scan enable and for the word clock gates' enable.
+C7 gives each channel its own buffer for those two enables as well, which
+leaves 3 such nets: the clock, one enable branch and one scan link between
+two mouths.
 
-Figures of C6
+Figures of C7
 -------------
 
 The trial global route of the placed base::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   Metal2          273210        137117           50.19%             0 /  1 /  3
-   Metal3          332594        152229           45.77%             4 /  0 / 57
-   Metal4          279234         46358           16.60%             0 /  1 /  2
-   Metal5          312712         30026            9.60%             3 /  0 / 52
-   Total          1197750        365730           30.53%             7 /  2 / 114
+   Metal2          273210        138554           50.71%             1 /  1 /  5
+   Metal3          332594        151201           45.46%             3 /  0 / 57
+   Metal4          279234         42793           15.33%             0 /  1 /  1
+   Metal5          312712         28414            9.09%             2 /  0 / 49
+   Total          1197750        360962           30.14%             6 /  2 / 112
 
 The floorplan check on the placed base (``make check-floorplan``)::
 
@@ -162,27 +179,28 @@ fit.
 The place report at the slow corner in ``func`` mode, clocks ideal, after the
 placement stage's electrical repair and before any timing repair::
 
-   func setup: WNS -0.069 ns, TNS -0.09 ns (slow corner)
-   func hold: WNS 0.050 ns (fast corner, ideal clocks)
-   SRAM A_ADDR* setup slack 1.769 ns (slow), hold slack 0.309 ns (fast)
-   SRAM A_REN   setup slack 2.376 ns (slow), hold slack 0.671 ns (fast)
-   SRAM A_MEN   setup slack 1.628 ns (slow), hold slack 0.869 ns (fast)
-   SRAM A_WEN   setup slack 0.789 ns (slow), hold slack 0.656 ns (fast)
-   SRAM A_DIN*  setup slack 3.007 ns (slow), hold slack 0.070 ns (fast)
-   SRAM read to E2: worst slack 1.205 ns (slow)
+   func setup: WNS -0.165 ns, TNS -1.14 ns (slow corner)
+   func hold: WNS 0.042 ns (fast corner, ideal clocks)
+   SRAM A_ADDR* setup slack 1.531 ns (slow), hold slack 0.371 ns (fast)
+   SRAM A_REN   setup slack 1.535 ns (slow), hold slack 0.475 ns (fast)
+   SRAM A_MEN   setup slack 1.779 ns (slow), hold slack 0.730 ns (fast)
+   SRAM A_WEN   setup slack 1.609 ns (slow), hold slack 0.580 ns (fast)
+   SRAM A_DIN*  setup slack 2.041 ns (slow), hold slack 0.042 ns (fast)
+   SRAM read to E2: worst slack 1.207 ns (slow)
 
 The read path keeps the plan's 1.1 ns.
-The entry cycle to ``A_ADDR`` has 1.8 ns, more than the 0.6 ns SRAM clock
-offset that the plan reserves for hold, and ``A_WEN``, the tightest
-enable, 0.8 ns.
-The worst setup paths end at ``u_cfg/rdata`` at the end of the region
-read-back chain, 70 ps short before repair.
-In the final revision (WNS -0.564 ns, TNS -4.33 ns) the worst paths are the
+The entry cycle to ``A_ADDR`` has 1.5 ns, more than the 0.6 ns SRAM clock
+offset that the plan reserves for hold.
+The worst setup paths of the base end at the operand copies of the slots
+(``gen_slot[1].u_region_slot/last_q[19]``), the 1.5 mm run from the footprint
+to the farthest mouths, 165 ps short before repair.
+In the final revision (WNS -0.399 ns, TNS -2.64 ns) the worst paths are the
 ordering tracker's one-cycle loop, from the E4 register through 17 levels to
 the stall queue head (``u_order/gen_direction[1].head_id``), with an
 ``o21ai_1`` driving 80 fF in 1.05 ns and chains of ``buf_1``.
-In C5 the same loop had come out at -0.068 ns, so placement alone moves it
-by half a nanosecond; timing repair after the tree will size it, and it is
+Between C5, C6 and C7 the worst slack of the final moved between -0.07 and
+-0.56 ns with no change to its logic, so placement alone moves this loop by
+half a nanosecond; timing repair after the tree will size it, and it is
 the path to watch.
 Hold with ideal clocks says little: the SRAM input hold of 0.84 to 1.02 ns
 appears only with the tree's real slew.

@@ -65,6 +65,7 @@ proc row_from_pins {bank depth} {
 }
 
 set fixed_registers 0
+set word_gates {}
 set shared_ties 0
 set removed_ties 0
 set banks {}
@@ -98,6 +99,7 @@ foreach bank $banks {
   # Word clock gate beside the bank's clock pin
   dict for {gate unused} $gates {
     place_locked $gate [pin_x [$bank findITerm A_CLK]] [row_from_pins $bank 4]
+    lappend word_gates [list $gate $bank]
   }
 
   # Shared ties
@@ -142,12 +144,13 @@ puts "Channel cells: $fixed_registers data registers, $shared_ties shared ties\
   ($removed_ties ties removed)"
 
 # Channel buffers for the broadcast inputs
-# Address, read enable and write data reach every bank from walk entry. Each
-# channel gets its own buffer just west of its mouth for the two banks that
-# face it, so that no net joins two channels: the banks block every vertical
-# layer, and only a detour out of one mouth and into the next could route
-# such a net. The buffers stand in columns 3 um apart on the channel's rows,
-# so the nets that feed them run north and south beside the column.
+# Address, read enable, write data and the word gates' enable reach every
+# bank from walk entry. Each channel gets its own buffer just west of its
+# mouth for the two banks that face it, so that no net joins two channels:
+# the banks block every vertical layer, and only a detour out of one mouth
+# and into the next could route such a net. The buffers stand in columns
+# 3 um apart on the channel's rows, so the nets that feed them run north and
+# south beside the column.
 # They are kept from the global placer's buffer removal until it ends.
 set channels {}
 foreach blockage [$block getBlockages] {
@@ -183,6 +186,14 @@ foreach bank $banks {
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     dict lappend broadcast $net [list $channel $iterm]
   }
+}
+
+foreach entry $word_gates {
+  lassign $entry gate bank
+  set channel [bank_channel $bank $channels]
+  set iterm [$gate findITerm GATE]
+  if {$channel < 0 || [$iterm getNet] eq "NULL"} continue
+  dict lappend broadcast [$iterm getNet] [list $channel $iterm]
 }
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]

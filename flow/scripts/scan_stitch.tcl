@@ -165,3 +165,45 @@ for {set index 0} {$index < $chain_count} {incr index} {
   puts "Scan chain $index ([lindex $chain_clocks $index]): [llength $chain] registers"
 }
 close $report
+
+# Scan enable per channel
+# The scan enable of a channel's registers and word clock gates comes from
+# one buffer just west of its mouth, so that the enable's buffer tree never
+# joins two channels across a bank.
+set enable_buffers 0
+foreach channel $::channels {
+  lassign $channel x0 y0 x1 y1
+  set loads {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm eq "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 0} continue
+  set name "channel_scan_enable_$enable_buffers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    # A buffer of the placer's enable tree left without loads goes too
+    if {$old_net ne "NULL" && $old_net ne $enable_net && [llength [$old_net getITerms]] == 1 \
+        && [llength [$old_net getBTerms]] == 0} {
+      set driver [lindex [$old_net getITerms] 0]
+      if {[$driver isOutputSignal] && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {$x0 - 20 * [$block getDbUnitsPerMicron]}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
+}
+puts "Scan enable: $enable_buffers channel buffers"
