@@ -601,12 +601,13 @@ enables, the path from E0 through arbitration to ``A_ADDR`` has
 enables are driven from the arbiter's candidates and not from the grant.
 
 **Column height.**
-A pair takes 2 x 118.78 um of banks plus a channel of about 40 um, set from
-the cell list at the first placement.
-Six pairs with about 3 um between them take 6 x (2 x 118.78 + 40) + 5 x 3 =
-1,680 um.
-With a row or two at each end, the column fits while the core is at least
-about 1,710 um tall, so the 1,750 um estimate leaves about 40 um.
+A pair takes 2 x 118.78 um of banks plus a channel.
+The plan set the channel at about 40 um from the cells it holds, but each
+mouth also carries about 153 horizontal nets (register outputs, write data,
+address and enables), and ten rows overflowed at global route.
+The channel is therefore 14 rows (52.92 um), the most that the core's height
+allows, and the six pairs take 1,765.88 um in the 1,784.16 um core, 9.14 um
+from each end (runs/place_base_channels.rst).
 If the frozen core comes out shorter, one pair moves beside the context bank
 at the south end of the logic region, in both revisions.
 The column is 596.48 um wide, which leaves about 750 um of width for the
