@@ -1,0 +1,34 @@
+# Database compare of the revisions and the clock tree report
+
+BASE_ODB ?= build/base/results/3_3_place_gp.odb
+FINAL_ODB ?= build/final/results/3_3_place_gp.odb
+COMPARE_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/compare_revisions.tcl
+
+.PHONY: compare-revisions test-compare-revisions report-clock
+
+compare-revisions:
+	$(COMPARE_RUN) ACU_BASE_ODB=$(abspath $(BASE_ODB)) ACU_FINAL_ODB=$(abspath $(FINAL_ODB)) \
+		RUN_LOG_NAME_STEM=compare_revisions
+
+# The compare must pass a database against itself and reject a copy with one
+# macro or one pin moved
+test-compare-revisions:
+	@mkdir -p $(BUILD_DIR)/test
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/compare_moved_macro.tcl \
+		ACU_CHECK_ODB=$(abspath $(BASE_ODB)) ACU_ALTERED_ODB=$(BUILD_DIR)/test/compare_macro.odb \
+		RUN_LOG_NAME_STEM=write_compare_macro
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_moved_pin.tcl \
+		ACU_CHECK_ODB=$(abspath $(BASE_ODB)) ACU_ALTERED_ODB=$(BUILD_DIR)/test/compare_pin.odb \
+		RUN_LOG_NAME_STEM=write_compare_pin
+	@$(COMPARE_RUN) ACU_BASE_ODB=$(abspath $(BASE_ODB)) ACU_FINAL_ODB=$(abspath $(BASE_ODB)) \
+		RUN_LOG_NAME_STEM=compare_same >/dev/null 2>&1 || \
+		{ echo "error: the revision compare failed a database against itself"; exit 1; }
+	@echo "revision compare passed $(BASE_ODB) against itself"
+	@for altered in macro pin; do \
+		if $(COMPARE_RUN) ACU_BASE_ODB=$(abspath $(BASE_ODB)) ACU_FINAL_ODB=$(BUILD_DIR)/test/compare_$$altered.odb \
+			RUN_LOG_NAME_STEM=compare_$$altered >/dev/null 2>&1; then \
+			echo "error: the revision compare passed a copy with one $$altered moved"; exit 1; \
+		fi; \
+		grep -e '^DIFF' -e '^Revision compare' $(BUILD_DIR)/logs/compare_$$altered.log; \
+		echo "revision compare rejected the copy with one $$altered moved, as it must"; \
+	done
