@@ -169,7 +169,7 @@ Memories
    * - instance
      - macro
      - contents
-   * - ``gen_slot_ram[0..11].u_slot_ram``
+   * - ``gen_slot_ram[0..9].u_slot_ram``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x 118.78 um
      - the region word of one slot for all 256 contexts
    * - ``u_context_ram``
@@ -178,8 +178,13 @@ Memories
 
 The fields of both words are given in *Agnomen-ACU interface*, sections
 "Context word" and "Region word".
-The number of slots is the parameter ``REGION_SLOTS``, planned at 12, and
-accepted from 10 to 14 with one bank per slot.
+The number of slots is the parameter ``REGION_SLOTS``, accepted from 10 to
+14 with one bank per slot, and set to 10.
+The plan's 12 slots gave 38,295 placed cells in the base, about 30% over the
+29,500 planned, and each pair of slots adds about 1,100 cells and one channel,
+so 10 is the count that comes nearest the plan.
+The rest of the excess lies in the ordering tracker and the W holding buffer
+(see "Sizes and margins" below).
 All banks share one address, taken from the stream ID, so a check reads the
 context word and every region word in one access.
 

@@ -40,7 +40,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json; print(int(round(json.load(open("$(ACU_DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000)))')
-export REGION_SLOTS ?= 12
+export REGION_SLOTS ?= 10
 export VERILOG_TOP_PARAMS = REGION_SLOTS $(REGION_SLOTS)
 
 # Floorplan

@@ -126,7 +126,7 @@ def rewrite_prot(prot, secure):
 class Acu:
     """Contexts, region words and quarantine counts of one block."""
 
-    def __init__(self, slots=12, quarantine=False):
+    def __init__(self, slots=10, quarantine=False):
         assert 10 <= slots <= 14
         self.slots = slots
         self.quarantine = quarantine

@@ -104,7 +104,7 @@ def directed(w):
     w.region(0x24, 0, m.region_word(0xFFFFF, 0xFFFFF, read=1, write=1, secure=1))
 
     # nested slots, the lowest matching one decides
-    w.context(0x25, m.context_word(enable=0xFFF, default=1, secure=1))
+    w.context(0x25, m.context_word(enable=(1 << w.slots) - 1, default=1, secure=1))
     nest = [
         (0x50004, 0x50004, 0, 0, 0, 0, 1),
         (0x50004, 0x50005, 1, 0, 0, 1, 0),
@@ -119,11 +119,13 @@ def directed(w):
         (0x5000E, 0x5000E, 0, 0, 0, 0, 1),
         (0x50000, 0x5000F, 1, 1, 0, 0, 0),
     ]
+    # the catch-all goes to the highest implemented slot
+    nest = nest[:w.slots - 1] + nest[-1:]
     for slot, (base, limit, rd, wr, priv, sec, flt) in enumerate(nest):
         w.region(0x25, slot, m.region_word(base, limit, rd, wr, priv, sec, flt, slot & 7))
 
     # enable bits at and above the implemented slots are ignored
-    w.context(0x26, m.context_word(enable=0x3000 | (1 << w.slots - 1), default=1))
+    w.context(0x26, m.context_word(enable=(0x3 << w.slots) | 0x3000 | (1 << w.slots - 1), default=1))
     w.region(0x26, w.slots - 1, m.region_word(0x60000, 0x60000, read=1, write=1))
 
     # empty slots (base above limit) and a pass default
@@ -237,7 +239,7 @@ def random_transaction(w, rng, streams):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slots", type=int, default=12)
+    parser.add_argument("--slots", type=int, default=10)
     parser.add_argument("--count", type=int, default=420)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",

@@ -5,7 +5,7 @@
 // syndromes of faults are drained over the same port.
 
 module agnomen_acu #(
-    parameter REGION_SLOTS = 12
+    parameter REGION_SLOTS = 10
 ) (
     input  wire        clk,
     input  wire        rst_n,
