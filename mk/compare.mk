@@ -4,7 +4,7 @@ BASE_ODB ?= build/base/results/3_3_place_gp.odb
 FINAL_ODB ?= build/final/results/3_3_place_gp.odb
 COMPARE_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/compare_revisions.tcl
 
-.PHONY: compare-revisions test-compare-revisions report-clock
+.PHONY: compare-revisions test-compare-revisions report-clock test-report-clock
 
 compare-revisions:
 	$(COMPARE_RUN) ACU_BASE_ODB=$(abspath $(BASE_ODB)) ACU_FINAL_ODB=$(abspath $(FINAL_ODB)) \
@@ -32,3 +32,22 @@ test-compare-revisions:
 		grep -e '^DIFF' -e '^Revision compare' $(BUILD_DIR)/logs/compare_$$altered.log; \
 		echo "revision compare rejected the copy with one $$altered moved, as it must"; \
 	done
+
+# Clock tree report
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+
+report-clock:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_clock_tree.tcl ACU_CLOCK_ODB=$(abspath $(CLOCK_ODB)) \
+		ACU_CLOCK_REPORT=$(BUILD_DIR)/reports/clock_tree.txt RUN_LOG_NAME_STEM=report_clock_tree
+
+# The report must refuse the placed database, which has no tree
+PLACED_CLOCK_ODB ?= $(RESULTS)/3_place.odb
+
+test-report-clock:
+	@mkdir -p $(BUILD_DIR)/test
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_clock_tree.tcl ACU_CLOCK_ODB=$(abspath $(PLACED_CLOCK_ODB)) \
+		ACU_CLOCK_REPORT=$(BUILD_DIR)/test/clock_tree_placed.txt RUN_LOG_NAME_STEM=report_clock_placed >/dev/null 2>&1; then \
+		echo "error: the clock tree report passed a database without a tree"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD_DIR)/test/clock_tree_placed.txt
+	@echo "clock tree report refused the placed database, as it must"
