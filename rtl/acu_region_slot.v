@@ -40,8 +40,20 @@ module acu_region_slot (
 
     // Configuration read-back
     // The slots pass the selected word along the column as an OR chain, so a
-    // single 48-bit bus leaves the column instead of one per slot.
-    assign read_chain_out = read_chain_in | (word_q & {48{read_select}});
+    // single 48-bit bus leaves the column instead of one per slot. The select
+    // is registered here, because the chain takes most of a cycle and the
+    // address behind the select is held for the whole access.
+    reg read_select_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select_q <= 1'b0;
+        end else begin
+            read_select_q <= read_select;
+        end
+    end
+
+    assign read_chain_out = read_chain_in | (word_q & {48{read_select_q}});
 
     // Operand copies
     wire        operand_clk;
