@@ -495,9 +495,10 @@ Utilization is the standard-cell area over the core area less the macro
 footprints, at the first placement of the base revision, with scan flip-flops
 in and before timing repair.
 The outline is fixed at RTL freeze so that the base starts at 49%.
-Until then the flow uses the plan estimate of a core near 1,350 by 1,750 um.
+The die is 1,331.52 by 1,731.24 um, and the core inside it 1,312.32 by
+1,716.12 um (2,734 sites by 454 rows), as derived under "Sizes and margins".
 
-The twelve slot banks form one column against the east edge, stacked in
+The ten slot banks form one column against the east edge, stacked in five
 facing pairs.
 The upper bank of each pair is unflipped with its pins down, the lower one is
 mirrored (MX) with its pins up, and the two share one channel between them.
@@ -598,36 +599,53 @@ Against 7.3 ns less the 0.22 ns setup uncertainty, the data register under the
 pins and its short input wire, about 1.1 ns of slack remains without an early
 SRAM clock.
 
+**SRAM clock offset.**
+After the first clock tree the kit's hold tables, read at the real clock
+and data slews, gave the bank inputs up to 0.94 ns of hold at the slow corner
+(``A_DIN``, 0.74 ns on ``A_ADDR``) and up to 0.37 ns at the fast corner.
+In front of each input there are at least a clock-to-output time (about
+0.4 ns slow, 0.15 ns fast) and a channel buffer.
+The bank clocks therefore lead the registers' mean arrival by 0.4 ns, which
+leaves every input a positive hold margin without hold cells at either
+corner, and costs the entry cycle 0.4 ns of its setup slack (0.7 to 1.3 ns on
+the enables and the address at placement).
+The tree builder alone had put the banks 0.55 ns behind the registers, so the
+flow takes their clock pins off the tree before it is built and then hangs each
+channel's pair, and the context bank, on a buffer of its own at the tap with
+the right arrival.
+
 **Entry cycle.**
-With an SRAM clock 0.6 ns early and up to 0.34 ns of positive setup on the
+With the SRAM clock 0.4 ns early and up to 0.34 ns of positive setup on the
 enables, the path from E0 through arbitration to ``A_ADDR`` has
-7.3 - 0.22 - 0.6 - 0.34 = 6.1 ns.
+7.3 - 0.22 - 0.4 - 0.34 = 6.34 ns.
 ``A_REN`` and ``A_MEN`` have up to 0.65 ns of setup in the tables, so the
 enables are driven from the arbiter's candidates and not from the grant.
 
 **Column height.**
 A pair takes 2 x 118.78 um of banks plus a channel.
-The plan set the channel at about 40 um from the cells it holds, but each
-mouth also carries about 153 horizontal nets (register outputs, write data,
-address and enables), and ten rows overflowed at global route.
-The channel is therefore 14 rows (52.92 um), the most that the core's height
-allows, and the six pairs take 1,765.88 um in the 1,784.16 um core, 9.14 um
-from each end (runs/place_base_channels.rst).
-If the frozen core comes out shorter, one pair moves beside the context bank
-at the south end of the logic region, in both revisions.
-The column is 596.48 um wide, which leaves about 750 um of width for the
-logic.
+The plan set the channel at about 40 um from the cells it holds, about
+6,700 um2 a channel at the first placement, but each mouth also carries about
+153 horizontal nets (register outputs, write data, address and enables).
+Ten rows overflowed at global route, and 14 rows still left about 110
+congested cells with twelve slots (runs/place_base_channels.rst).
+With ten slots the channel is 20 rows (75.6 um), which gives about 180 Metal3
+and 180 Metal5 tracks at the mouth.
+The five pairs then take 1,584.44 um of the 1,716.12 um core, 65.84 um from
+each end.
+The column is 596.48 um wide, which leaves 715.84 um of width for the logic.
 
-**Utilization.**
-The macro footprints are 12 x 70,850 + 49,490 = about 899,700 um2.
-A 1,350 by 1,750 um core leaves about 1.46 mm2, and 49% of it is about
-717,000 um2 of cells.
-At the smallest core that holds the column (about 1,315 by 1,710 um), 49% is
-about 660,000 um2.
+**Outline.**
+The macro footprints are 10 x 70,850 + 49,490 = 757,990 um2.
+The base revision's first global placement at ten slots holds 732,513 um2 of
+cells, with scan flip-flops in and before timing repair (flow buffers left
+out).
+At 49% that needs 1,494,925 um2 beside the macros, so a core of about
+2,252,900 um2.
+With margins of 9.6 um east and west and 7.56 um north and south, a die
+1.3 times as tall as wide then has a core of 2,734 sites (1,312.32 um) by
+454 rows (1,716.12 um), which gives 49.03% from that placement.
 The final revision adds about 8% of logic, which takes 49% to about 53%
 (0.49 x 1.08 = 0.53).
-These are plan estimates, and the outline is fixed from the first placement of
-the base.
 
 **Port budgets.**
 The external delays leave these times inside the block, before the 0.22 ns
@@ -657,7 +675,7 @@ budget holds one register, a buffer and the wire to the pin.
 **Pin edges.**
 The 612 west pins need at least 612 x 0.42 = 257 um of Metal3 tracks.
 We place them six tracks (2.52 um) apart, which spans 1,540 um of the
-1,750 um edge and leaves room for the pin access of each slice.
+1,716 um edge and leaves room for the pin access of each slice.
 The 120 north pins stand ten Metal2 tracks (4.8 um) apart, about 570 um in
 all, over the logic west of the column.
 

@@ -60,11 +60,11 @@ export ACU_WEST_PIN_ORDER = $(ACU_ROOT)/flow/pins/west_pin_order.txt
 export POST_FLOORPLAN_TCL = $(ACU_ROOT)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(ACU_ROOT)/flow/scripts/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(ACU_ROOT)/flow/scripts/channel_cells.tcl
-# Fourteen rows per channel, the most that the core's height allows. At the
-# mouth about 96 register outputs, 48 write-data and 9 address and enable
-# nets run along each channel, which the banks leave no other horizontal
-# track, while the cells fill only a quarter of its rows.
-export ACU_CHANNEL_ROWS ?= 14
+# Twenty rows per channel. At the mouth about 96 register outputs, 48
+# write-data and 9 address and enable nets run along each channel, which the
+# banks leave no other horizontal track, and 14 rows still overflowed by about
+# 110 at twelve slots, while the cells fill only a quarter of the rows.
+export ACU_CHANNEL_ROWS ?= 20
 export PDN_TCL = $(ACU_ROOT)/flow/scripts/pdn.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export PLACE_DENSITY = 0.60
@@ -80,7 +80,15 @@ export ACU_SCAN_CHAINS = 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ACU_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ACU_ROOT)/flow/scripts/post_cts.tcl
+# Bank clocks lead the registers by this much (ns). After the first tree the
+# kit's hold tables at the real slew gave the banks' inputs up to 0.94 ns of
+# hold at the slow corner and 0.37 ns at the fast one, against about 0.5 ns
+# of clock to output and channel buffer in front of them.
+export ACU_SRAM_CLOCK_OFFSET ?= 0.4
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ACU_ROOT)/flow/scripts/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ACU_ROOT)/flow/scripts/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -123,19 +123,18 @@ sources.VDD = [
     ["TopMetal1", 84.6, 1125.0], ["TopMetal1", 184.6, 1125.0], ["TopMetal1", 284.6, 1125.0], ["TopMetal1", 384.6, 1125.0], ["TopMetal1", 484.6, 1125.0], ["TopMetal1", 584.6, 1125.0], ["TopMetal1", 684.6, 1125.0], ["TopMetal1", 784.6, 1125.0], ["TopMetal1", 884.6, 1125.0], ["TopMetal1", 984.6, 1125.0], ["TopMetal1", 1084.6, 1125.0], ["TopMetal1", 1184.6, 1125.0], ["TopMetal1", 1284.6, 1125.0],
     ["TopMetal1", 84.6, 1275.0], ["TopMetal1", 184.6, 1275.0], ["TopMetal1", 284.6, 1275.0], ["TopMetal1", 384.6, 1275.0], ["TopMetal1", 484.6, 1275.0], ["TopMetal1", 584.6, 1275.0], ["TopMetal1", 684.6, 1275.0], ["TopMetal1", 784.6, 1275.0], ["TopMetal1", 884.6, 1275.0], ["TopMetal1", 984.6, 1275.0], ["TopMetal1", 1084.6, 1275.0], ["TopMetal1", 1184.6, 1275.0], ["TopMetal1", 1284.6, 1275.0],
     ["TopMetal1", 84.6, 1425.0], ["TopMetal1", 184.6, 1425.0], ["TopMetal1", 284.6, 1425.0], ["TopMetal1", 384.6, 1425.0], ["TopMetal1", 484.6, 1425.0], ["TopMetal1", 584.6, 1425.0], ["TopMetal1", 684.6, 1425.0], ["TopMetal1", 784.6, 1425.0], ["TopMetal1", 884.6, 1425.0], ["TopMetal1", 984.6, 1425.0], ["TopMetal1", 1084.6, 1425.0], ["TopMetal1", 1184.6, 1425.0], ["TopMetal1", 1284.6, 1425.0],
-    ["TopMetal1", 84.6, 1575.0], ["TopMetal1", 184.6, 1575.0], ["TopMetal1", 284.6, 1575.0], ["TopMetal1", 384.6, 1575.0], ["TopMetal1", 484.6, 1575.0], ["TopMetal1", 584.6, 1575.0], ["TopMetal1", 684.6, 1575.0], ["TopMetal1", 784.6, 1575.0], ["TopMetal1", 884.6, 1575.0], ["TopMetal1", 984.6, 1575.0], ["TopMetal1", 1084.6, 1575.0], ["TopMetal1", 1184.6, 1575.0], ["TopMetal1", 1284.6, 1575.0],
-    ["TopMetal1", 84.6, 1725.0], ["TopMetal1", 184.6, 1725.0], ["TopMetal1", 284.6, 1725.0], ["TopMetal1", 384.6, 1725.0], ["TopMetal1", 484.6, 1725.0], ["TopMetal1", 584.6, 1725.0], ["TopMetal1", 684.6, 1725.0], ["TopMetal1", 784.6, 1725.0], ["TopMetal1", 884.6, 1725.0], ["TopMetal1", 984.6, 1725.0], ["TopMetal1", 1084.6, 1725.0], ["TopMetal1", 1184.6, 1725.0], ["TopMetal1", 1284.6, 1725.0]
+    ["TopMetal1", 84.6, 1575.0], ["TopMetal1", 184.6, 1575.0], ["TopMetal1", 284.6, 1575.0], ["TopMetal1", 384.6, 1575.0], ["TopMetal1", 484.6, 1575.0], ["TopMetal1", 584.6, 1575.0], ["TopMetal1", 684.6, 1575.0], ["TopMetal1", 784.6, 1575.0], ["TopMetal1", 884.6, 1575.0], ["TopMetal1", 984.6, 1575.0], ["TopMetal1", 1084.6, 1575.0], ["TopMetal1", 1184.6, 1575.0], ["TopMetal1", 1284.6, 1575.0]
 ]
 sources.VSS = [
-    ["TopMetal1", 34.6, 150.0], ["TopMetal1", 134.6, 150.0], ["TopMetal1", 234.6, 150.0], ["TopMetal1", 334.6, 150.0], ["TopMetal1", 434.6, 150.0], ["TopMetal1", 534.6, 150.0], ["TopMetal1", 634.6, 150.0], ["TopMetal1", 734.6, 150.0], ["TopMetal1", 834.6, 150.0], ["TopMetal1", 934.6, 150.0], ["TopMetal1", 1034.6, 150.0], ["TopMetal1", 1134.6, 150.0], ["TopMetal1", 1234.6, 150.0], ["TopMetal1", 1334.6, 150.0],
-    ["TopMetal1", 34.6, 300.0], ["TopMetal1", 134.6, 300.0], ["TopMetal1", 234.6, 300.0], ["TopMetal1", 334.6, 300.0], ["TopMetal1", 434.6, 300.0], ["TopMetal1", 534.6, 300.0], ["TopMetal1", 634.6, 300.0], ["TopMetal1", 734.6, 300.0], ["TopMetal1", 834.6, 300.0], ["TopMetal1", 934.6, 300.0], ["TopMetal1", 1034.6, 300.0], ["TopMetal1", 1134.6, 300.0], ["TopMetal1", 1234.6, 300.0], ["TopMetal1", 1334.6, 300.0],
-    ["TopMetal1", 34.6, 450.0], ["TopMetal1", 134.6, 450.0], ["TopMetal1", 234.6, 450.0], ["TopMetal1", 334.6, 450.0], ["TopMetal1", 434.6, 450.0], ["TopMetal1", 534.6, 450.0], ["TopMetal1", 634.6, 450.0], ["TopMetal1", 734.6, 450.0], ["TopMetal1", 834.6, 450.0], ["TopMetal1", 934.6, 450.0], ["TopMetal1", 1034.6, 450.0], ["TopMetal1", 1134.6, 450.0], ["TopMetal1", 1234.6, 450.0], ["TopMetal1", 1334.6, 450.0],
-    ["TopMetal1", 34.6, 600.0], ["TopMetal1", 134.6, 600.0], ["TopMetal1", 234.6, 600.0], ["TopMetal1", 334.6, 600.0], ["TopMetal1", 434.6, 600.0], ["TopMetal1", 534.6, 600.0], ["TopMetal1", 634.6, 600.0], ["TopMetal1", 734.6, 600.0], ["TopMetal1", 834.6, 600.0], ["TopMetal1", 934.6, 600.0], ["TopMetal1", 1034.6, 600.0], ["TopMetal1", 1134.6, 600.0], ["TopMetal1", 1234.6, 600.0], ["TopMetal1", 1334.6, 600.0],
-    ["TopMetal1", 34.6, 750.0], ["TopMetal1", 134.6, 750.0], ["TopMetal1", 234.6, 750.0], ["TopMetal1", 334.6, 750.0], ["TopMetal1", 434.6, 750.0], ["TopMetal1", 534.6, 750.0], ["TopMetal1", 634.6, 750.0], ["TopMetal1", 734.6, 750.0], ["TopMetal1", 834.6, 750.0], ["TopMetal1", 934.6, 750.0], ["TopMetal1", 1034.6, 750.0], ["TopMetal1", 1134.6, 750.0], ["TopMetal1", 1234.6, 750.0], ["TopMetal1", 1334.6, 750.0],
-    ["TopMetal1", 34.6, 900.0], ["TopMetal1", 134.6, 900.0], ["TopMetal1", 234.6, 900.0], ["TopMetal1", 334.6, 900.0], ["TopMetal1", 434.6, 900.0], ["TopMetal1", 534.6, 900.0], ["TopMetal1", 634.6, 900.0], ["TopMetal1", 734.6, 900.0], ["TopMetal1", 834.6, 900.0], ["TopMetal1", 934.6, 900.0], ["TopMetal1", 1034.6, 900.0], ["TopMetal1", 1134.6, 900.0], ["TopMetal1", 1234.6, 900.0], ["TopMetal1", 1334.6, 900.0],
-    ["TopMetal1", 34.6, 1050.0], ["TopMetal1", 134.6, 1050.0], ["TopMetal1", 234.6, 1050.0], ["TopMetal1", 334.6, 1050.0], ["TopMetal1", 434.6, 1050.0], ["TopMetal1", 534.6, 1050.0], ["TopMetal1", 634.6, 1050.0], ["TopMetal1", 734.6, 1050.0], ["TopMetal1", 834.6, 1050.0], ["TopMetal1", 934.6, 1050.0], ["TopMetal1", 1034.6, 1050.0], ["TopMetal1", 1134.6, 1050.0], ["TopMetal1", 1234.6, 1050.0], ["TopMetal1", 1334.6, 1050.0],
-    ["TopMetal1", 34.6, 1200.0], ["TopMetal1", 134.6, 1200.0], ["TopMetal1", 234.6, 1200.0], ["TopMetal1", 334.6, 1200.0], ["TopMetal1", 434.6, 1200.0], ["TopMetal1", 534.6, 1200.0], ["TopMetal1", 634.6, 1200.0], ["TopMetal1", 734.6, 1200.0], ["TopMetal1", 834.6, 1200.0], ["TopMetal1", 934.6, 1200.0], ["TopMetal1", 1034.6, 1200.0], ["TopMetal1", 1134.6, 1200.0], ["TopMetal1", 1234.6, 1200.0], ["TopMetal1", 1334.6, 1200.0],
-    ["TopMetal1", 34.6, 1350.0], ["TopMetal1", 134.6, 1350.0], ["TopMetal1", 234.6, 1350.0], ["TopMetal1", 334.6, 1350.0], ["TopMetal1", 434.6, 1350.0], ["TopMetal1", 534.6, 1350.0], ["TopMetal1", 634.6, 1350.0], ["TopMetal1", 734.6, 1350.0], ["TopMetal1", 834.6, 1350.0], ["TopMetal1", 934.6, 1350.0], ["TopMetal1", 1034.6, 1350.0], ["TopMetal1", 1134.6, 1350.0], ["TopMetal1", 1234.6, 1350.0], ["TopMetal1", 1334.6, 1350.0],
-    ["TopMetal1", 34.6, 1500.0], ["TopMetal1", 134.6, 1500.0], ["TopMetal1", 234.6, 1500.0], ["TopMetal1", 334.6, 1500.0], ["TopMetal1", 434.6, 1500.0], ["TopMetal1", 534.6, 1500.0], ["TopMetal1", 634.6, 1500.0], ["TopMetal1", 734.6, 1500.0], ["TopMetal1", 834.6, 1500.0], ["TopMetal1", 934.6, 1500.0], ["TopMetal1", 1034.6, 1500.0], ["TopMetal1", 1134.6, 1500.0], ["TopMetal1", 1234.6, 1500.0], ["TopMetal1", 1334.6, 1500.0],
-    ["TopMetal1", 34.6, 1650.0], ["TopMetal1", 134.6, 1650.0], ["TopMetal1", 234.6, 1650.0], ["TopMetal1", 334.6, 1650.0], ["TopMetal1", 434.6, 1650.0], ["TopMetal1", 534.6, 1650.0], ["TopMetal1", 634.6, 1650.0], ["TopMetal1", 734.6, 1650.0], ["TopMetal1", 834.6, 1650.0], ["TopMetal1", 934.6, 1650.0], ["TopMetal1", 1034.6, 1650.0], ["TopMetal1", 1134.6, 1650.0], ["TopMetal1", 1234.6, 1650.0], ["TopMetal1", 1334.6, 1650.0]
+    ["TopMetal1", 34.6, 150.0], ["TopMetal1", 134.6, 150.0], ["TopMetal1", 234.6, 150.0], ["TopMetal1", 334.6, 150.0], ["TopMetal1", 434.6, 150.0], ["TopMetal1", 534.6, 150.0], ["TopMetal1", 634.6, 150.0], ["TopMetal1", 734.6, 150.0], ["TopMetal1", 834.6, 150.0], ["TopMetal1", 934.6, 150.0], ["TopMetal1", 1034.6, 150.0], ["TopMetal1", 1134.6, 150.0], ["TopMetal1", 1234.6, 150.0], 
+    ["TopMetal1", 34.6, 300.0], ["TopMetal1", 134.6, 300.0], ["TopMetal1", 234.6, 300.0], ["TopMetal1", 334.6, 300.0], ["TopMetal1", 434.6, 300.0], ["TopMetal1", 534.6, 300.0], ["TopMetal1", 634.6, 300.0], ["TopMetal1", 734.6, 300.0], ["TopMetal1", 834.6, 300.0], ["TopMetal1", 934.6, 300.0], ["TopMetal1", 1034.6, 300.0], ["TopMetal1", 1134.6, 300.0], ["TopMetal1", 1234.6, 300.0], 
+    ["TopMetal1", 34.6, 450.0], ["TopMetal1", 134.6, 450.0], ["TopMetal1", 234.6, 450.0], ["TopMetal1", 334.6, 450.0], ["TopMetal1", 434.6, 450.0], ["TopMetal1", 534.6, 450.0], ["TopMetal1", 634.6, 450.0], ["TopMetal1", 734.6, 450.0], ["TopMetal1", 834.6, 450.0], ["TopMetal1", 934.6, 450.0], ["TopMetal1", 1034.6, 450.0], ["TopMetal1", 1134.6, 450.0], ["TopMetal1", 1234.6, 450.0], 
+    ["TopMetal1", 34.6, 600.0], ["TopMetal1", 134.6, 600.0], ["TopMetal1", 234.6, 600.0], ["TopMetal1", 334.6, 600.0], ["TopMetal1", 434.6, 600.0], ["TopMetal1", 534.6, 600.0], ["TopMetal1", 634.6, 600.0], ["TopMetal1", 734.6, 600.0], ["TopMetal1", 834.6, 600.0], ["TopMetal1", 934.6, 600.0], ["TopMetal1", 1034.6, 600.0], ["TopMetal1", 1134.6, 600.0], ["TopMetal1", 1234.6, 600.0], 
+    ["TopMetal1", 34.6, 750.0], ["TopMetal1", 134.6, 750.0], ["TopMetal1", 234.6, 750.0], ["TopMetal1", 334.6, 750.0], ["TopMetal1", 434.6, 750.0], ["TopMetal1", 534.6, 750.0], ["TopMetal1", 634.6, 750.0], ["TopMetal1", 734.6, 750.0], ["TopMetal1", 834.6, 750.0], ["TopMetal1", 934.6, 750.0], ["TopMetal1", 1034.6, 750.0], ["TopMetal1", 1134.6, 750.0], ["TopMetal1", 1234.6, 750.0], 
+    ["TopMetal1", 34.6, 900.0], ["TopMetal1", 134.6, 900.0], ["TopMetal1", 234.6, 900.0], ["TopMetal1", 334.6, 900.0], ["TopMetal1", 434.6, 900.0], ["TopMetal1", 534.6, 900.0], ["TopMetal1", 634.6, 900.0], ["TopMetal1", 734.6, 900.0], ["TopMetal1", 834.6, 900.0], ["TopMetal1", 934.6, 900.0], ["TopMetal1", 1034.6, 900.0], ["TopMetal1", 1134.6, 900.0], ["TopMetal1", 1234.6, 900.0], 
+    ["TopMetal1", 34.6, 1050.0], ["TopMetal1", 134.6, 1050.0], ["TopMetal1", 234.6, 1050.0], ["TopMetal1", 334.6, 1050.0], ["TopMetal1", 434.6, 1050.0], ["TopMetal1", 534.6, 1050.0], ["TopMetal1", 634.6, 1050.0], ["TopMetal1", 734.6, 1050.0], ["TopMetal1", 834.6, 1050.0], ["TopMetal1", 934.6, 1050.0], ["TopMetal1", 1034.6, 1050.0], ["TopMetal1", 1134.6, 1050.0], ["TopMetal1", 1234.6, 1050.0], 
+    ["TopMetal1", 34.6, 1200.0], ["TopMetal1", 134.6, 1200.0], ["TopMetal1", 234.6, 1200.0], ["TopMetal1", 334.6, 1200.0], ["TopMetal1", 434.6, 1200.0], ["TopMetal1", 534.6, 1200.0], ["TopMetal1", 634.6, 1200.0], ["TopMetal1", 734.6, 1200.0], ["TopMetal1", 834.6, 1200.0], ["TopMetal1", 934.6, 1200.0], ["TopMetal1", 1034.6, 1200.0], ["TopMetal1", 1134.6, 1200.0], ["TopMetal1", 1234.6, 1200.0], 
+    ["TopMetal1", 34.6, 1350.0], ["TopMetal1", 134.6, 1350.0], ["TopMetal1", 234.6, 1350.0], ["TopMetal1", 334.6, 1350.0], ["TopMetal1", 434.6, 1350.0], ["TopMetal1", 534.6, 1350.0], ["TopMetal1", 634.6, 1350.0], ["TopMetal1", 734.6, 1350.0], ["TopMetal1", 834.6, 1350.0], ["TopMetal1", 934.6, 1350.0], ["TopMetal1", 1034.6, 1350.0], ["TopMetal1", 1134.6, 1350.0], ["TopMetal1", 1234.6, 1350.0], 
+    ["TopMetal1", 34.6, 1500.0], ["TopMetal1", 134.6, 1500.0], ["TopMetal1", 234.6, 1500.0], ["TopMetal1", 334.6, 1500.0], ["TopMetal1", 434.6, 1500.0], ["TopMetal1", 534.6, 1500.0], ["TopMetal1", 634.6, 1500.0], ["TopMetal1", 734.6, 1500.0], ["TopMetal1", 834.6, 1500.0], ["TopMetal1", 934.6, 1500.0], ["TopMetal1", 1034.6, 1500.0], ["TopMetal1", 1134.6, 1500.0], ["TopMetal1", 1234.6, 1500.0], 
+    ["TopMetal1", 34.6, 1650.0], ["TopMetal1", 134.6, 1650.0], ["TopMetal1", 234.6, 1650.0], ["TopMetal1", 334.6, 1650.0], ["TopMetal1", 434.6, 1650.0], ["TopMetal1", 534.6, 1650.0], ["TopMetal1", 634.6, 1650.0], ["TopMetal1", 734.6, 1650.0], ["TopMetal1", 834.6, 1650.0], ["TopMetal1", 934.6, 1650.0], ["TopMetal1", 1034.6, 1650.0], ["TopMetal1", 1134.6, 1650.0], ["TopMetal1", 1234.6, 1650.0]
 ]

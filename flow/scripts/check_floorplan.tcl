@@ -87,7 +87,7 @@ foreach inst $macros {
     fail "macro [$inst getName] is [$inst getPlacementStatus]"
   }
 }
-if {[llength $slot_banks] != 12 || $context_bank eq ""} {
+if {[llength $slot_banks] != $::env(REGION_SLOTS) || $context_bank eq ""} {
   fail "[llength $slot_banks] slot banks and [expr {$context_bank ne ""}] context bank found"
 }
 
