@@ -44,8 +44,9 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin
 	$(addprefix $(FLOW_SCRIPTS)/,tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
 GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
-CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
-ROUTE_HASH := $(call digest,$(CTS_HASH),flow/config.mk,)
+CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
+GRT_HASH := $(call digest,$(CTS_HASH),flow/config.mk $(FLOW_SCRIPTS)/pre_global_route.tcl,)
+ROUTE_HASH := $(call digest,$(GRT_HASH),$(FLOW_SCRIPTS)/pre_detail_route.tcl,)
 FINAL_HASH := $(ROUTE_HASH)
 
 # $(1) stage, $(2) database it leaves, $(3) hash, $(4) ORFS steps
@@ -60,7 +61,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan gpl place cts route final ci-flow check-sdc
+.PHONY: synth floorplan gpl place cts grt route final ci-flow check-sdc
 
 check-sdc:
 	@test -f $(SDC_FILE) || { echo "error: no SDC at $(SDC_FILE)"; exit 1; }
@@ -80,13 +81,18 @@ place: gpl
 cts: place
 	$(call run_stage,cts,4_cts.odb,$(CTS_HASH),do-cts)
 
-route: cts
-	$(call run_stage,route,5_route.odb,$(ROUTE_HASH),do-route)
+grt: cts
+	$(call run_stage,grt,5_1_grt.odb,$(GRT_HASH),do-5_1_grt)
+
+route: grt
+	$(call run_stage,route,5_route.odb,$(ROUTE_HASH),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call run_stage,final,6_final.odb,$(FINAL_HASH),do-finish do-gds)
 
-ci-flow: check-floorplan test-check-floorplan
+# Checks and reports read a database that a stage target has built, and never
+# start a stage themselves
+ci-flow: gpl check-floorplan test-check-floorplan
 
 # Floorplan and scan check
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -95,11 +101,11 @@ CHECK_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl \
 
 .PHONY: check-floorplan test-check-floorplan
 
-check-floorplan: gpl
+check-floorplan:
 	$(CHECK_RUN) ACU_CHECK_ODB=$(CHECK_ODB) RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must reject a copy of the placed database with one west pin moved
-test-check-floorplan: gpl
+test-check-floorplan:
 	@mkdir -p $(BUILD_DIR)/test
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_moved_pin.tcl \
 		ACU_CHECK_ODB=$(CHECK_ODB) ACU_ALTERED_ODB=$(BUILD_DIR)/test/moved_pin.odb \
@@ -112,17 +118,21 @@ test-check-floorplan: gpl
 	fi
 
 # Reports and pictures
-.PHONY: report-place report-congestion image
+.PHONY: report-place report-cts report-congestion image
 
-report-congestion: gpl
+report-congestion:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_congestion.tcl ACU_REPORT_ODB=$(CHECK_ODB) \
 		ACU_REPORT=$(BUILD_DIR)/reports/place_congestion.txt RUN_LOG_NAME_STEM=report_congestion
 
-report-place: gpl
+report-cts:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl ACU_REPORT_ODB=$(RESULTS)/4_cts.odb \
+		ACU_REPORT=$(BUILD_DIR)/reports/cts_timing.txt RUN_LOG_NAME_STEM=report_cts
+
+report-place:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl ACU_REPORT_ODB=$(CHECK_ODB) \
 		ACU_REPORT=$(BUILD_DIR)/reports/place_timing.txt RUN_LOG_NAME_STEM=report_place
 
-image: gpl
+image:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl ACU_IMAGE_ODB=$(CHECK_ODB) \
 		ACU_IMAGE_RECTS=$(BUILD_DIR)/reports/placement_rects.txt RUN_LOG_NAME_STEM=save_image
 	klayout -zz -rd rects=$(BUILD_DIR)/reports/placement_rects.txt \

@@ -1,0 +1,63 @@
+# Diodes at the SRAM inputs
+# The banks' LEF has no antenna values, so check_antennas never sees the gates
+# behind their input pins and the router's repair leaves those nets alone. A
+# diode beside every driven input pin protects them whatever the wiring.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes 0
+
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set bank_box [$inst getBBox]
+  set bank_middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    # Tied inputs sit on short wires from a shared tie cell
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] < $bank_middle} {
+      set y [expr {[$bank_box yMin] - 2 * $row_height}]
+    } else {
+      set y [expr {[$bank_box yMax] + $row_height}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "sram_input_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+utl::info FLW 950 "$diodes diodes placed at SRAM inputs"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Capacity held back for the detailed router
+# Placement saw a flat 0.3. For routing, Metal2 keeps room for pin access in
+# the rows, and Metal4 and Metal5, which carry the long nets and the only
+# tracks over the banks, give the router more.
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
