@@ -1,0 +1,17 @@
+# Scan shift simulation of a stitched netlist
+
+# SCAN_ODB takes a database or a netlist, by default the build's latest
+# database, and SCAN_CHAINS the chain report beside it
+SCAN_ODB ?=
+SCAN_CHAINS ?=
+SCAN_DIR ?= build/h_scan/$(BUILD_NAME)
+export SCAN_DIR
+
+.PHONY: scan-sim test-scan-sim
+
+scan-sim:
+	tests/scan/run.sh $(BUILD_NAME) "$(SCAN_ODB)" "$(SCAN_CHAINS)"
+
+# The simulation must pass the clean netlist and fail two altered copies
+test-scan-sim: scan-sim
+	tests/scan/test_corrupt.sh $(BUILD_NAME)
