@@ -32,7 +32,8 @@ RTL_FILES := $(addprefix $(ACU_RTL_DIR)/,$(notdir $(shell python3 -c \
 TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
 # Settings given on the command line count too, except those that name
 # only where results and reports go
-LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB
+LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB BASE_ODB FINAL_ODB CLOCK_ODB PLACED_CLOCK_ODB \
+	HANDOFF_ODB HANDOFF_GDS HANDOFF_UNROUTED SCAN_ODB
 OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$(if $(filter-out $(LOCATION_VARIABLES),$v),$v=$($v))))
 
 # The part of config.mk above the named section
@@ -47,7 +48,8 @@ PLACE_HASH := $(GPL_HASH)
 CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
 GRT_HASH := $(call digest,$(CTS_HASH),flow/config.mk $(FLOW_SCRIPTS)/pre_global_route.tcl,)
 ROUTE_HASH := $(call digest,$(GRT_HASH),$(FLOW_SCRIPTS)/pre_detail_route.tcl,)
-FINAL_HASH := $(ROUTE_HASH)
+ECO_HASH := $(call digest,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl,)
+FINAL_HASH := $(ECO_HASH)
 
 # $(1) stage, $(2) database it leaves, $(3) hash, $(4) ORFS steps
 define run_stage
@@ -61,7 +63,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan gpl place cts grt route final ci-flow check-sdc
+.PHONY: synth floorplan gpl place cts grt route eco final ci-flow check-sdc
 
 check-sdc:
 	@test -f $(SDC_FILE) || { echo "error: no SDC at $(SDC_FILE)"; exit 1; }
@@ -87,7 +89,11 @@ grt: cts
 route: grt
 	$(call run_stage,route,5_route.odb,$(ROUTE_HASH),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
+# Timing ECO on the routed database; it rewrites 5_route.odb from 5_3_fillcell.odb
+eco: route
+	$(call run_stage,eco,5_route.eco,$(ECO_HASH),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_route.eco)
+
+final: eco
 	$(call run_stage,final,6_final.odb,$(FINAL_HASH),do-finish do-gds)
 
 # Checks and reports read a database that a stage target has built, and never

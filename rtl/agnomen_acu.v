@@ -500,8 +500,10 @@ module agnomen_acu #(
     wire [REGION_SLOTS-1:0]    slot_secure;
     wire [REGION_SLOTS-1:0]    slot_deny_fault;
 
-    assign slot_read_chain[47:0] = 48'd0;
-    assign slot_readback = slot_read_chain[48*REGION_SLOTS +: 48];
+    // The read-back chain runs from the last slot to slot 0, whose pair
+    // stands at the north end of the column next to the configuration logic.
+    assign slot_read_chain[48*REGION_SLOTS +: 48] = 48'd0;
+    assign slot_readback = slot_read_chain[47:0];
 
     generate
         for (slot = 0; slot < REGION_SLOTS; slot = slot + 1) begin : gen_slot
@@ -517,8 +519,8 @@ module agnomen_acu #(
                 .first_granule (e1_first_granule),
                 .last_granule  (e1_last_granule),
                 .read_select   (cfg_bank == slot),
-                .read_chain_in (slot_read_chain[48*slot +: 48]),
-                .read_chain_out(slot_read_chain[48*slot+48 +: 48]),
+                .read_chain_in (slot_read_chain[48*slot+48 +: 48]),
+                .read_chain_out(slot_read_chain[48*slot +: 48]),
                 .hit           (slot_hit[slot]),
                 .allowed       (slot_allowed[slot]),
                 .secure        (slot_secure[slot]),

@@ -128,6 +128,26 @@ foreach box $keepouts {
   set blockage [odb::dbBlockage_create $block {*}$box]
 }
 
+# Column ends
+# The core is taller than the column, and a cell placed beyond either end
+# could only be reached across the banks, where Metal2 to Metal4 are taken.
+set column_bottom $core_top
+set column_top $core_bottom
+foreach channel $channels {
+  lassign $channel pair left bottom right top upper lower
+  if {$left == $column_left} {
+    set column_bottom [expr {min($column_bottom, [[$lower getBBox] yMin])}]
+    set column_top [expr {max($column_top, [[$upper getBBox] yMax])}]
+  }
+}
+set end_left [expr {$column_left - [um 1.92]}]
+if {$column_bottom > $core_bottom} {
+  odb::dbBlockage_create $block $end_left $core_bottom $core_right $column_bottom
+}
+if {$column_top < $core_top} {
+  odb::dbBlockage_create $block $end_left $column_top $core_right $core_top
+}
+
 # Soft blockages over the channels keep the global placer's other cells out.
 foreach channel $channels {
   lassign $channel pair left bottom right top

@@ -131,8 +131,10 @@ detailed_placement
 
 # Taps by arrival, corrected by the delay that each branch shows
 # The wire from a distant tap adds to the buffer's own delay, so each branch
-# is measured and moved to another tap until it lands within 50 ps.
-for {set round 0} {$round < 4} {incr round} {
+# is measured and moved to another tap until it lands within 50 ps. Taps lie
+# at discrete arrivals, so the branch keeps the best tap that it has tried.
+set best_taps [dict create]
+for {set round 0} {$round < 6} {incr round} {
   set settled 1
   set next_branches {}
   foreach branch $branches {
@@ -141,6 +143,10 @@ for {set round 0} {$round < 4} {incr round} {
     if {[$input getNet] ne "NULL"} {
       set arrival [get_property [get_pins [[lindex $group 0] getName]/A_CLK] arrival_max_rise]
       set error [expr {$mean - $arrival - $offset}]
+      set name [$buffer getName]
+      if {![dict exists $best_taps $name] || abs($error) < abs([lindex [dict get $best_taps $name] 0])} {
+        dict set best_taps $name [list $error [$input getNet]]
+      }
       if {abs($error) <= 0.05} {
         lappend next_branches $branch
         continue
@@ -152,8 +158,6 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [$buffer getLocation] x y
     set tap [nearest_tap $taps $branch_want $x $y]
     $input connect [lindex $tap 0]
-    utl::info FLW 944 "[$buffer getName] drives [llength $group] banks from\
-      [[lindex $tap 0] getName] at [format %.3f [lindex $tap 1]] ns"
     lappend next_branches [list $buffer $group $branch_want]
   }
   set branches $next_branches
@@ -162,6 +166,22 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# Each branch ends on its best tap
+foreach branch $branches {
+  set buffer [lindex $branch 0]
+  set input [$buffer findITerm A]
+  set name [$buffer getName]
+  if {[dict exists $best_taps $name]} {
+    set best_net [lindex [dict get $best_taps $name] 1]
+    if {[$input getNet] ne $best_net} {
+      $input disconnect
+      $input connect $best_net
+    }
+  }
+  utl::info FLW 944 "$name drives [llength [lindex $branch 1]] banks from [[$input getNet] getName]"
+}
+estimate_parasitics -placement
 
 # Offsets reached
 foreach entry $::acu_sram_clock_pins {
