@@ -17,14 +17,19 @@ fail() {
 }
 
 # Latest database of the build
+# A stage counts once its hash is written, and only if the chain report is
+# not newer, because a rerun leaves the later stages of the last run behind.
 if [ -z "$design" ]; then
-  for stage in 6_final 5_route 4_cts 3_place 3_3_place_gp; do
-    if [ -f "build/$build/results/$stage.odb" ]; then
-      design=build/$build/results/$stage.odb
+  [ -n "$chains" ] || chains=build/$build/reports/scan_chains.txt
+  [ -f "$chains" ] || fail "no chain report $chains"
+  for stage in 6_final 5_route 5_1_grt 4_cts 3_place 3_3_place_gp; do
+    database=build/$build/results/$stage.odb
+    if [ -f "$database" ] && [ -f "$database.hash" ] && ! [ "$database" -ot "$chains" ]; then
+      design=$database
       break
     fi
   done
-  [ -n "$design" ] || fail "no placed database in build/$build/results"
+  [ -n "$design" ] || fail "no finished stage database in build/$build/results as new as $chains"
 fi
 [ -f "$design" ] || fail "no file $design"
 [ -n "$chains" ] || chains=$(dirname "$design")/../reports/scan_chains.txt
