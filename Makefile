@@ -2,7 +2,9 @@
 
 REV ?= base
 BUILD_NAME ?= $(REV)
-NUM_CORES ?= 4
+# Results repeat exactly only at one thread count, so each revision keeps its
+# own, and the stage hashes include it
+NUM_CORES ?= $(if $(filter final,$(REV)),4,8)
 ACU_RTL_DIR ?= rtl
 
 export ACU_RTL_DIR := $(abspath $(ACU_RTL_DIR))

@@ -1,0 +1,85 @@
+Ten region slots, the outline, and the first clock trees
+=======================================================
+
+Runs S1, T1, T2 and G1 took both revisions from the slot count to the first
+global route with the SRAM clocks on their own branches.
+Each was built with ``make`` at the thread count that the Makefile pins for
+the revision (8 for the base, 4 for the final revision).
+
+Run S1: ten slots
+-----------------
+
+At twelve slots the base placed 38,295 cells, about 30% over the planned
+29,500, and each pair of slots adds about 1,100 cells (two slot units, their
+channel's registers, ties and buffers).
+Ten is the count in the accepted range of 10 to 14 that comes nearest the
+plan, so ``REGION_SLOTS`` went to 10 (commit 3e68e78).
+The excess that remains is in the ordering tracker and the W holding buffer.
+
+S1 placed both revisions globally in the old outline to measure the cells.
+The project's floorplan check read::
+
+   Utilization: 43.73% (732513 um2 of cells over 1675036 um2), 45.57% with 30821 um2 of flow buffers
+
+so the outline was sized for 732,513 um2 at 49% (``flow/outline.mk``): a die
+of 1,331.52 by 1,731.24 um with a core of 1,312.32 by 1,716.12 um.
+Five pairs leave 132 um of core height beyond the column, so the channels
+went from 14 to 20 rows (75.6 um).
+
+Run T1: the first trees
+-----------------------
+
+The banks' clock pins are taken off the clock net before the tree is built,
+and each channel's pair and the context bank then get a buffer of their own on
+the register tree, at the tap whose arrival lies 0.4 ns ahead of the
+registers' mean (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``).
+The offset comes from the kit's hold tables at the real slews, read on the
+last twelve-slot tree: up to 0.94 ns of hold on ``A_DIN`` and 0.74 ns on
+``A_ADDR`` at the slow corner, 0.37 and 0.29 ns at the fast corner.
+That tree had put the banks 0.55 ns behind the registers.
+
+In T1 the taps were picked by arrival alone, and a distant tap's wire added up
+to 0.25 ns, so the base banks led by only 0.15 to 0.43 ns (the final
+revision's by 0.36 to 0.43 ns).
+After the post-tree repair the two revisions showed one long path each
+(``make report-cts``, slow corner, placement parasitics)::
+
+   base   u_cfg/rdata[0]$_DFF_P_/D     -0.46 (VIOLATED)
+          copy_address -> slot decode -> 10 a21o of the read-back chain -> rdata
+   final  gen_slot_ram[9].u_slot_ram/u_macro  -1.11 (VIOLATED)
+          u_cfg/copy_address[11] -> 45 x rebuffer*/X (sg13g2_buf_1) -> A_ADDR[7]
+
+The base path starts at the configuration address, whose decode reached every
+slot's read-back select before the ten-stage OR chain.
+The address is held for the whole access, so the select is now registered in
+each slot (commit ec0d16b), and the chain runs from the last slot to slot 0,
+whose pair stands at the north end next to ``u_cfg`` (commit 8393ad4).
+The final revision's path is the repair's own: a chain of 45 ``rebuffer``
+cells of ``sg13g2_buf_1`` on a side branch of the address.
+``post_cts.tcl`` now removes every rebuffer cell after the first repair and
+repairs again.
+The branch search now measures each branch and moves it to another tap until
+it lands within 50 ps, keeping the best tap it has tried.
+
+Run T2 and G1: the base to global route
+---------------------------------------
+
+With both fixes the base met setup after the tree (WNS +0.011 ns, hold
++0.050 ns at the fast corner, 702 hold buffers, most of them on scan shift
+paths), with the banks 0.35 to 0.65 ns ahead.
+Global routing then did not converge::
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   Metal2     Vertical       395667        134563          65.99%
+   Metal3     Horizontal     495742        287576          41.99%
+   ...
+   congestion-20.rpt: 2,410 congested cells, 2,160 of them vertical
+
+Nearly all of it lay beyond the two ends of the column, between x = 700 and
+1,300 um and within 200 um of the south and north edges.
+The ten-slot column is 132 um shorter than the core, and the placer had put
+cells in those strips (among them ``u_cfg``'s read data registers at the end of
+the read-back chain), which can only be reached across the banks, where
+Metal2 to Metal4 are taken.
+We stopped the run after 24 of 30 extra iterations.
+The floorplan now puts hard placement blockages over both strips.
