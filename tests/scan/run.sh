@@ -41,8 +41,8 @@ case "$design" in
   *.odb)
     netlist=$out/netlist.v
     rm -f "$netlist"
-    printf 'read_db {%s}\nwrite_verilog {%s}\n' "$design" "$netlist" > "$out/write_netlist.tcl"
-    openroad -exit -no_init -threads 2 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1
+    SCAN_DATABASE=$design SCAN_NETLIST=$netlist openroad -exit -no_init -threads 2 \
+      tests/scan/write_netlist.tcl > "$out/write_netlist.log" 2>&1
     [ -s "$netlist" ] || { tail -5 "$out/write_netlist.log"; fail "OpenROAD wrote no netlist from $design"; }
     ;;
   *.v)
