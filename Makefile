@@ -48,8 +48,8 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin
 GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
 CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
-GRT_HASH := $(call digest,$(CTS_HASH),flow/config.mk $(FLOW_SCRIPTS)/pre_global_route.tcl,)
-ROUTE_HASH := $(call digest,$(GRT_HASH),$(FLOW_SCRIPTS)/pre_detail_route.tcl,)
+GRT_HASH := $(call digest,$(CTS_HASH),$(FLOW_SCRIPTS)/pre_global_route.tcl,)
+ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk,)
 ECO_HASH := $(call digest,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl,)
 FINAL_HASH := $(ECO_HASH)
 

@@ -90,5 +90,7 @@ export ACU_SRAM_CLOCK_OFFSET ?= 0.4
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(ACU_ROOT)/flow/scripts/pre_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(ACU_ROOT)/flow/scripts/pre_detail_route.tcl
+# Plain fillers after routing, since the kit's decap cells break M1.b. Placed
+# before detailed routing they left no room for the diodes that the antenna
+# repair after routing inserts (DPL-0036 on 79 of them in the base).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
