@@ -83,3 +83,34 @@ the read-back chain), which can only be reached across the banks, where
 Metal2 to Metal4 are taken.
 We stopped the run after 24 of 30 extra iterations.
 The floorplan now puts hard placement blockages over both strips.
+
+Run G2: global route
+--------------------
+
+With the blockages, the read-back chain ending at the north pair and the
+branch search keeping its best tap, both revisions routed globally without
+overflow, and the repair at global route met setup in the base::
+
+   base   Total          1127157        375872           33.35%             0 /  0 /  0
+          repair_timing final |  ... |    0.001 | ... |      0 | u_ahb/phase_address[10]$_DFF_P_/SCE
+   final  Total          1127157        403656           35.81%             0 /  0 /  0
+          repair_timing final |  ... |   -0.095 | ... |      5 | u_ahb/u_phase_gate/u_gate/SCE
+
+The final revision's five endpoints are scan-enable inputs of ``hclk`` clock
+gates, which the flow times against the functional clocks because it leaves
+``scan_en`` free, and which sign-off times in shift mode at 40 ns.
+The banks led the registers by 0.33 to 0.45 ns in both revisions, and the
+antenna check after global route found no violation.
+
+Run R1: detailed routing stopped at the diodes
+----------------------------------------------
+
+R1 placed the fillers before detailed routing.
+The base routed to zero violations in 28 minutes, but the antenna repair that
+follows detailed routing could not place its 79 diodes in the filled rows::
+
+   [INFO DPL-0034] Detailed placement failed on the following 79 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+No routed database was written, and the final revision's run was stopped too.
+The fillers are now placed after routing, as the flow does by default.
