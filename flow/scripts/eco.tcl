@@ -8,8 +8,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Extraction goes through a SPEF, because read_spef annotates every corner and
+# extract_parasitics alone leaves the timer with pin loads only.
+define_process_corner -ext_model_index 0 X
+
 proc extracted_slack {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_eco.spef
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   utl::info FLW 960 [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
@@ -18,6 +24,9 @@ proc extracted_slack {label} {
 }
 
 lassign [extracted_slack "routed"] setup hold
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -fields {slew cap}
+report_checks -path_delay max -group_path_count 3 -format end
 if {$setup >= 0 && $hold >= 0} {
   utl::info FLW 961 "no negative slack, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -32,10 +41,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # Nets whose pins moved lose their wires and are routed again
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
