@@ -47,10 +47,10 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin
 	$(addprefix $(FLOW_SCRIPTS)/,tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
 GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
-CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Routing))
-GRT_HASH := $(call digest,$(CTS_HASH),$(FLOW_SCRIPTS)/pre_global_route.tcl,)
+CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Global route))
+GRT_HASH := $(call digest,$(CTS_HASH),$(FLOW_SCRIPTS)/pre_global_route.tcl,$(call config_until,Routing))
 ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk,)
-ECO_HASH := $(call digest,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl,)
+ECO_HASH := $(call digest,$(ROUTE_HASH),$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_repair.tcl,)
 FINAL_HASH := $(ECO_HASH)
 
 # $(1) stage, $(2) database it leaves, $(3) hash, $(4) ORFS steps
@@ -93,7 +93,16 @@ route: grt
 
 # Timing ECO on the routed database; it rewrites 5_route.odb from 5_3_fillcell.odb
 eco: route
-	$(call run_stage,eco,5_route.eco,$(ECO_HASH),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_route.eco)
+	@if [ -f $(RESULTS)/5_route.eco ] && [ "$$(cat $(RESULTS)/5_route.eco.hash 2>/dev/null)" = "$(ECO_HASH)" ]; then \
+		echo "eco: matches inputs $(ECO_HASH), skipped"; \
+	else \
+		echo "eco: running ($(ECO_HASH))"; \
+		rm -f $(RESULTS)/5_route.eco.hash; \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		{ [ ! -f $(RESULTS)/5_eco.repair ] || \
+			$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair; } && \
+		touch $(RESULTS)/5_route.eco && echo $(ECO_HASH) > $(RESULTS)/5_route.eco.hash; \
+	fi
 
 final: eco
 	$(call run_stage,final,6_final.odb,$(FINAL_HASH),do-finish do-gds)

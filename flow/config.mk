@@ -88,8 +88,17 @@ export POST_CTS_TCL = $(ACU_ROOT)/flow/scripts/post_cts.tcl
 # of clock to output and channel buffer in front of them.
 export ACU_SRAM_CLOCK_OFFSET ?= 0.4
 
-# Routing
+# Global route
+# Sign-off times the slow corner with 12% more capacitance than the flow's
+# extraction rules give, so the repair at global route leaves margins: the
+# first sign-off of the base missed setup by 0.07 ns and the banks' A_DIN
+# slew limit by 0.2 ns where the flow saw both met.
 export PRE_GLOBAL_ROUTE_TCL = $(ACU_ROOT)/flow/scripts/pre_global_route.tcl
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# Routing
 # Plain fillers after routing, since the kit's decap cells break M1.b. Placed
 # before detailed routing they left no room for the diodes that the antenna
 # repair after routing inserts (DPL-0036 on 79 of them in the base).

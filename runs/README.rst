@@ -6,6 +6,12 @@ place report (``make report-place``) on the placed database, at the slow
 corner in ``func`` mode with ideal clocks; hold is at the fast corner.
 Utilization is the floorplan check's figure (``make check-floorplan``).
 Records of the runs are in the files named in the last column.
+From run T1 on, slack after the tree is the project's ``make report-cts``
+(propagated clocks, placement parasitics), slack at global route is the flow's
+repair log, and routed slack is the ECO stage's extracted timing with the
+flow's constraints. Sign-off's own figures are in signoff/pending and the
+README.
+Rows from S1 on have ten region slots, those before it twelve.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +27,105 @@ Records of the runs are in the files named in the last column.
      - cells placed
      - utilization
      - record
+   * - base, R2
+     - 8393ad4
+     - GDS
+     - +0.245 (routed, extracted)
+     - 0.00
+     - +0.002
+     - 0
+     - 0 (router)
+     - 42,514
+     - 49.02%
+     - slots_and_trees.rst, route_base.png
+   * - final, R2
+     - 8393ad4
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - see record
+     - 46,263 after the tree
+     - 53.28%
+     - slots_and_trees.rst
+   * - base, R1
+     - 8393ad4
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0, then DPL-0036
+     - not counted
+     - 49.02%
+     - slots_and_trees.rst
+   * - base, G2
+     - 8393ad4
+     - global route
+     - +0.001 (after repair)
+     - 0.00
+     - +0.050
+     - 0
+     - not run
+     - 42,426
+     - 49.02%
+     - slots_and_trees.rst
+   * - final, G2
+     - 8393ad4
+     - global route
+     - -0.095 (after repair)
+     - -0.5
+     - +0.050
+     - 0
+     - not run
+     - not counted
+     - 53.28%
+     - slots_and_trees.rst
+   * - base, T2 and G1
+     - ec0d16b
+     - global route, stopped
+     - +0.011 (tree)
+     - 0.00
+     - +0.050
+     - 2,410 (iteration 20)
+     - not run
+     - 41,464 after the tree
+     - 49.02%
+     - slots_and_trees.rst
+   * - base, T1
+     - 3e68e78
+     - clock tree
+     - -0.464
+     - -0.50
+     - +0.050
+     - not run
+     - not run
+     - not counted
+     - 49.02%
+     - slots_and_trees.rst
+   * - final, T1
+     - 3e68e78
+     - clock tree
+     - -1.402
+     - -25.65
+     - +0.051
+     - not run
+     - not run
+     - not counted
+     - 53.28%
+     - slots_and_trees.rst
+   * - base, S1 (ten slots, old outline)
+     - 3e68e78
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - 43.73%
+     - slots_and_trees.rst
    * - base, placement C7
      - 688acc6
      - detailed placement

@@ -49,6 +49,57 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "$diodes diodes placed at SRAM inputs"
 
+# Clock nets over the fanout limit
+# The tree builder left a few small trees with a root buffer that drives 16
+# buffers, twice Liberty's limit of 8. Each such net is split in two by a twin
+# of its driver, fed from the same net, that takes the eastern half of the
+# loads, so both halves stay at the same depth.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    utl::warn FLW 951 "[$net getName] drives [llength $loads] clock pins from a [[$driver_inst getMaster] getName]"
+    continue
+  }
+  set loads [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_split"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set x 0
+  set y 0
+  foreach entry $moved {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  incr split_nets
+}
+utl::info FLW 952 "$split_nets clock nets split at the fanout limit"
+
 global_connect
 detailed_placement
 check_placement -verbose
