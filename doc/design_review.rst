@@ -103,7 +103,9 @@ their name in ``make model``.
      - medium
      - In ``test_mode`` each domain's internal reset comes straight from its
        pin.
-     - scan shift simulation of every chain with a 0011 pattern
+     - ``make scan-sim`` (tests/scan/), a 0011 pattern and a walking one
+       through all eight chains; chains 5 and 7 start on the first stage of
+       a reset synchronizer and shift through it
    * - R10
      - A 45 um channel holds 11 rows (24,800 um2), but the plan put about
        18,800 um2 in it (142 scan flip-flops, eight 20-bit compares, about
@@ -117,8 +119,10 @@ their name in ``make model``.
        the first placement, before the outline is frozen. Below about
        1,710 um of core height one pair moves beside the context bank, in
        both revisions.
-     - floorplan report after the first global placement of the base (cell
-       area per channel, overflow at the six mouths, column fit)
+     - ``make check-floorplan`` after the first global placement of the
+       base (cell area per channel, column fit) and the global routes in
+       runs/place_base_channels.rst and runs/slots_and_trees.rst (overflow
+       at the mouths, 0 with ten slots and 20-row channels)
    * - R11
      - The plan's SRAM figures were wrong. The read path has about 1.1 ns of
        slack with no early clock (5.33 ns, 5.60 ns derated). A 0.6 ns early
@@ -129,9 +133,10 @@ their name in ``make model``.
      - The budgets use these figures. The SRAM clock offset is chosen after
        the first clock tree from the hold tables at the real slew, and the
        entry cycle is budgeted with the enables' setup.
-     - slow-corner setup after the first clock tree of the base (``A_REN``,
-       ``A_MEN``, ``A_ADDR``, SRAM to E2), hold at both corners on the SRAM
-       inputs
+     - ``make report-cts`` after the first clock trees (``A_REN``,
+       ``A_MEN``, ``A_ADDR``, SRAM to E2, hold at both corners on the SRAM
+       inputs), runs/slots_and_trees.rst; the offset of 0.4 ns is derived in
+       the specification, "Sizes and margins"
    * - O1
      - Open point: where the downstream count is decremented. At the
        downstream port, a response of ID 3 that waits in the downstream R
@@ -197,7 +202,65 @@ their name in ``make model``.
      - ``+test=decisions`` (``AxBURST`` 3 in a stream allowed only
        0x1_0000 to 0x1_0FFF)
 
-No run covers R9, R10 or R11 yet.
-The scan shift simulation needs the stitched netlist, and the floorplan and
-timing figures come from the first placement and the first clock tree of the
-base, which are recorded in ``runs/`` when they are made.
+R9 is covered by the scan shift simulation on the placed, clock-tree and
+routed databases of both revisions, R10 and R11 by the runs named above.
+
+Changes after the plan review
+-----------------------------
+
+Five changes were made after the plan review, for timing, routing and size.
+They were reviewed once, against the specification and the RTL, by a pass
+that had no part in them. It worked concrete cases cycle by cycle, ran
+randomized unit tests of the quarantine counts (360,000 checks) and of the W
+buffer (56,000 routing pushes) against a reference model, and read the slack
+of the affected paths on the clock-tree and global-route databases. It found
+no functional fault, and three stale descriptions, which have been corrected
+in the specification except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - change and reason
+     - cases worked
+     - outcome
+     - test or run
+   * - L1
+     - Slot read-back as a 48-bit OR chain along the column, from the last
+       slot to slot 0, with the select registered in each slot (a 576-bit bus
+       looped global routing; the select's decode took 1.3 ns)
+     - configuration read of a region word while checks run, slot 9 right
+       after slot 0, ``rst_n`` in the middle of a read
+     - no fault; the word register still holds the configuration word in
+       ``READ_TAKE``
+     - ``+test=config``; runs/route_trial_base.rst, runs/slots_and_trees.rst
+   * - L2
+     - Register on the routing push in the W buffer (the tracker's exit test
+       reached a routing-queue clock gate at -1.01 ns)
+     - back-to-back AWs, a push in the cycle the only entry pops, a push into
+       an empty queue, credits
+     - no fault
+     - ``+test=ordering``, ``+test=wlast``; runs/route_trial_base.rst
+   * - L3
+     - Quarantine lookup at E1 instead of E0 (timing)
+     - count reaching 3 with checks in E1 to E3, a clear and a counted fault
+       in one cycle, a clear as a marked check leaves E4
+     - no fault; a check admitted in the cycle of a clear is now decided by
+       its regions, which the interface allows. The Murphi pipeline model
+       still has the lookup at E0, and no bench step puts a check on the
+       exact edge of a clear.
+     - ``+test=quarantine``; open: the model and that bench step
+   * - L4
+     - ``REGION_SLOTS`` 10 instead of 12 (size)
+     - slots 10 to 15 answer ERROR, the ID register, enable bits 10 to 13,
+       the outline arithmetic
+     - no fault; the documents that still named 13 banks were corrected
+     - ``+test=config``, ``+test=decisions``; runs/slots_and_trees.rst
+   * - L5
+     - SRAM clocks on their own buffers, 0.4 ns ahead of the registers (hold
+       at the bank inputs without hold cells)
+     - entry-cycle setup and bank input hold at both corners with the
+       measured lead of 0.33 to 0.45 ns
+     - no fault; the entry-cycle budget used an old setup figure and was
+       corrected
+     - ``make report-cts``, sign-off ``slack``; runs/slots_and_trees.rst

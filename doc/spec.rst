@@ -11,8 +11,8 @@ blocked, or faulted.
 Contexts are written, and fault syndromes read, over an AHB-Lite port on its
 own clock.
 The block is one flat level (``agnomen_acu``) in IHP SG13G2, closed at
-137 MHz (7.3 ns), with about 29,500 cells and 13 SRAM macros in the base
-revision.
+137 MHz (7.3 ns), with about 30,000 cells and 11 SRAM macros (ten slot banks
+and the context bank) in the base revision.
 The final revision adds stream quarantine (define ``ACU_QUARANTINE``) and
 about 8% more logic in the same outline, pins, macro placement and power grid.
 
@@ -23,7 +23,7 @@ Data flow
 ---------
 
 An address enters through the upstream slice, waits at its output (E0), and
-is admitted by walk entry into a pipeline that reads all 13 banks at the
+is admitted by walk entry into a pipeline that reads all 11 banks at the
 stream's index.
 The footprint of the burst is computed beside the read, each region slot
 compares it with its own word, and resolve picks the lowest enabled matching
@@ -120,11 +120,12 @@ Without contention a check takes exactly six cycles from E0 to E6.
      - work in the following cycle
    * - E0
      - upstream AR or AW slice output
-     - arbitration, lock and credit test, quarantine lookup, SRAM address and
-       read enable to all 13 banks
+     - arbitration, lock and credit test, SRAM address and read enable to
+       all 11 banks
    * - E1
      - walk stage 1 (``e1_payload``)
-     - SRAM access, footprint, operands towards the column
+     - SRAM access, footprint, quarantine lookup (final revision), operands
+       towards the column
    * - E2
      - SRAM data registers under each bank's pins, operand copies at each
        channel mouth, context word
@@ -368,8 +369,13 @@ Quarantine (final revision)
 ---------------------------
 
 ``acu_quarantine`` holds a 2-bit fault count for each of the 256 streams.
-Walk entry looks up the count of the address that it is admitting, and a count
-of 3 marks the check to fault with cause 5.
+The count of an admitted check is looked up in E1, the cycle after walk
+entry, and a count of 3 marks the check to fault with cause 5.
+The lookup sat at E0 in the plan and was moved for timing. A check admitted
+in the cycle in which a clear takes effect is therefore decided by its
+regions, which the interface allows, because it is admitted with the clear
+and not before it.
+The Murphi pipeline model still looks the count up at E0.
 
 A fault with cause 1 to 4 increments the count in the cycle in which resolve
 registers it at E4, and the count saturates at 3.
@@ -414,12 +420,11 @@ The only crossings are the synchronizers named above (reset state, request,
 acknowledge and the Gray pointers) and the request payload and response data,
 which are held steady by the handshake while they are sampled.
 
-The SRAM clock pins may be clocked ahead of the registers that drive them.
-The banks' input hold at the slow corner and a real clock slew is 0.84 to
-1.02 ns on ``A_ADDR`` (up to 1.38 ns in the table), on about 770 pins, and an
-early SRAM clock reduces the hold buffering that they need.
-The offset is taken from the entry cycle and chosen after the first clock
-tree, from the hold tables at the measured slew.
+The SRAM clock pins are clocked ahead of the registers that drive them, so
+that the banks' input hold needs no hold cells.
+The flow takes the banks off the tree before it is built and hangs them on a
+buffer per channel, 0.4 ns ahead of the registers' mean arrival, as derived
+under "Sizes and margins" (the trees reach 0.33 to 0.45 ns).
 
 Resets
 ------
@@ -615,11 +620,14 @@ channel's pair, and the context bank, on a buffer of its own at the tap with
 the right arrival.
 
 **Entry cycle.**
-With the SRAM clock 0.4 ns early and up to 0.34 ns of positive setup on the
-enables, the path from E0 through arbitration to ``A_ADDR`` has
-7.3 - 0.22 - 0.4 - 0.34 = 6.34 ns.
-``A_REN`` and ``A_MEN`` have up to 0.65 ns of setup in the tables, so the
-enables are driven from the arbiter's candidates and not from the grant.
+With the SRAM clock 0.4 ns early, the path from E0 through arbitration to
+``A_MEN`` has 7.3 - 0.22 - 0.4 - 0.97 = 5.71 ns, since the slow table gives
+the enables up to 0.97 ns of setup.
+``A_ADDR`` has a negative setup time in the table, so the address has about
+6.7 ns.
+The enables are driven from the arbiter's candidates and not from the grant.
+At global route the final revision kept 0.62 ns of slack on ``A_MEN`` and
+0.83 ns on ``A_ADDR`` (runs/slots_and_trees.rst).
 
 **Column height.**
 A pair takes 2 x 118.78 um of banks plus a channel.

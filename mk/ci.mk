@@ -6,7 +6,7 @@
 CI_DIR := build/ci
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-base bench-final xcheck-base xcheck-final flow-base placed-base early-base floorplan-base
 
 # $(1) step, $(2) command
