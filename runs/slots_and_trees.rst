@@ -114,3 +114,45 @@ follows detailed routing could not place its 79 diodes in the filled rows::
 
 No routed database was written, and the final revision's run was stopped too.
 The fillers are now placed after routing, as the flow does by default.
+
+First sign-off of the base (run R2)
+-----------------------------------
+
+R2 routed the base to zero violations with the fillers after routing, and the
+ECO stage found no negative slack with the flow's extraction (setup
++0.245 ns, hold +0.002 ns), so the routed database went to GDS unchanged.
+The whole ``signoff run`` then failed on five checks::
+
+   FAIL  electrical   slew at the banks' A_DIN pins 0.80 ns (at most 0.595), 83 pins;
+                      u_walk_entry/_678_/Y 361 fF (at most 300); clkbuf_0_hclk_regs/X
+                      fanout 16 (at most 8); 8 scan_out ports with no buffer
+   FAIL  slack        setup/func/slow -0.069 ns, u_cfg/lock[5] to u_cfg/held, 3 endpoints
+   FAIL  routing      Min_Area on Metal2 (8,538), Metal3 (821), Metal4 (106)
+   FAIL  drc          M2.d 36,605, M3.d 4,984, M4.d 1,004
+   ERROR record       no row in runs/signoff.csv yet
+
+Everything else passed, LVS, IR drop (0.11%), power (68.9 mW), clocks,
+gate-level simulation, coverage and mutants among them.
+The minimum-area markers came from the ECO stage, which extracted parasitics
+before it wrote the database, and extraction drops the router's patch wires.
+It now writes the database first and repairs, where needed, in a session of
+its own that reads the SPEF.
+Sign-off times the slow corner with 12% more capacitance than the flow's
+extraction rules, so setup, slew and capacitance were met in the flow and
+missed in sign-off. The repair at global route now keeps 0.3 ns of setup,
+30% of slew and 20% of capacitance in hand, and a pre-route step splits clock
+nets over the fanout of 8.
+
+Run R3: the base again from global route
+----------------------------------------
+
+With those changes the base routed again to zero violations, and the ECO
+stage saw::
+
+   [INFO FLW-0960] routed: setup WNS 0.462 ns, TNS 0.00 ns, hold WNS -0.002 ns
+   [INFO FLW-0961] negative slack, the repair follows
+
+Its repair inserted one hold buffer, and the incremental detailed route ended
+with no violation. The final revision's run R3 took its detailed route,
+ECO and finish at 8 threads from the global route that ``make`` had built at
+4, to reach GDS within the session.
