@@ -44,8 +44,12 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 13} {
-    fail "macros: [llength $macros] found, 13 expected"
+# One bank per region slot and the context bank
+set rtl [open rtl/agnomen_acu.v]
+regexp {parameter REGION_SLOTS = ([0-9]+)} [read $rtl] match region_slots
+close $rtl
+if {[llength $macros] != $region_slots + 1} {
+    fail "macros: [llength $macros] found, [expr {$region_slots + 1}] expected"
 }
 foreach inst $macros {
     set name [$inst getName]

@@ -2,8 +2,8 @@
 # The routed and filled database is copied to 5_route.odb, which the
 # finishing steps read, and then timed with extracted parasitics at both
 # corners. The copy is written first because extraction drops the router's
-# patch wires (Metal2 to Metal4 minimum-area fixes). If any slack is negative
-# the repair runs in a session of its own (eco_repair.tcl).
+# patch wires (Metal2 to Metal4 minimum-area fixes). The repair runs in a
+# session of its own (eco_repair.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -19,17 +19,17 @@ read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-utl::info FLW 960 [format "routed: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
-  $setup [total_negative_slack -max] $hold]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 960 [format "routed: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, %d slew or capacitance violations" \
+  $setup [total_negative_slack -max] $hold $electrical]
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max
 
-if {$setup < 0 || $hold < 0} {
-  utl::info FLW 961 "negative slack, the repair follows"
-  set marker [open $::env(RESULTS_DIR)/5_eco.repair w]
-  puts $marker [format "%.3f %.3f" $setup $hold]
-  close $marker
-} else {
-  utl::info FLW 961 "no negative slack, the routed database is kept"
-}
+# Sign-off reads 12% more capacitance at the slow corner than these rules, so
+# slew and capacitance limits met here can still be broken there, and the
+# repair, which keeps margins on both, always runs.
+set marker [open $::env(RESULTS_DIR)/5_eco.repair w]
+puts $marker [format "%.3f %.3f %d" $setup $hold $electrical]
+close $marker

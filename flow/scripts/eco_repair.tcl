@@ -9,6 +9,41 @@ read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Scan outputs
+# The chains' last flip-flops drive scan_out directly, and every switching
+# port needs a buffer, so each such port gets one beside its pin.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master "${name}_buffer"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 4 * [$port_buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# Sign-off reads 12% more capacitance at the slow corner than this extraction
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -match_cell_footprint
 detailed_placement
 global_route -end_incremental -allow_congestion
