@@ -156,3 +156,28 @@ Its repair inserted one hold buffer, and the incremental detailed route ended
 with no violation. The final revision's run R3 took its detailed route,
 ECO and finish at 8 threads from the global route that ``make`` had built at
 4, to reach GDS within the session.
+
+Runs R3 sign-off and R4: the ECO stage
+--------------------------------------
+
+The second sign-off, on R3, passed setup and hold in both modes at all three
+corners, routing and LVS, and still failed ``electrical`` on the banks'
+``A_DIN`` slew (86 pins, 0.81 ns against 0.595 ns), one 316 fF output, and
+the eight ``scan_out`` ports, which the chains' last flip-flops drive with no
+buffer. It was stopped once its figures were read.
+The flow's own extraction of R3 already showed 46 slew or capacitance
+violations after the repair at global route::
+
+   [INFO FLW-0960] routed: setup WNS 0.462 ns, TNS 0.00 ns, hold WNS -0.002 ns, 46 slew or capacitance violations
+
+R4 runs the ECO stage on that routed database: a buffer at each ``scan_out``
+port, ``repair_design`` with 30% slew and 20% capacitance margin, and
+``repair_timing`` on the extracted parasitics, then incremental global and
+detailed routing::
+
+   [INFO RSZ-0038] Inserted 137 buffers in 131 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+R4 was built in a copy of the R3 build folder, so that R3's sign-off could go
+on reading its own database.
