@@ -181,3 +181,18 @@ detailed routing::
 
 R4 was built in a copy of the R3 build folder, so that R3's sign-off could go
 on reading its own database.
+
+Its sign-off made things worse, and R4 was set aside::
+
+   FAIL  slack        setup/func/slow -0.529 ns, u_slice_s_ar/gen_entry[0].data[68] to
+                      gen_slot_ram[8].../A_ADDR[0]; 28 endpoints miss
+   FAIL  electrical   A_DIN slew 0.86 ns on 95 pins; fanout20550/X 381.5 fF
+
+The buffers that ``repair_design`` added for fanout and capacitance sat on the
+entry cycle's address paths, and it left the ``A_DIN`` nets alone, so the
+slew limit at the banks' pins is not one that the resizer repairs there.
+The base figures in the README therefore come from R3, with the ECO stage as
+it stood when R3 ran (a repair only on negative slack). The committed ECO
+stage is the R4 one, which the final revision's R3 also ran, so a rebuild of
+the base from a clean checkout gives R4, not R3. The ``A_DIN`` slew needs
+stronger channel buffers at the source, which is the next change to the flow.
