@@ -29,13 +29,17 @@ foreach bterm [$block getBTerms] {
   if {$buffered} {
     continue
   }
+  # The port keeps its net, which carries its name in the netlist, and the
+  # old driver moves to a new net in front of the buffer.
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer_master "${name}_buffer"]
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  set chain_net [odb::dbNet_create $block "${name}_chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm X] connect $net
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - 4 * [$port_buffer_master getHeight]}]
   $buffer setPlacementStatus PLACED
