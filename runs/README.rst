@@ -27,27 +27,49 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells placed
      - utilization
      - record
-   * - base, R2
+   * - base, R3 (README figures)
      - 8393ad4
-     - GDS
-     - +0.245 (routed, extracted)
+     - GDS, whole sign-off: FAIL on electrical only
+     - +0.144 (sign-off)
      - 0.00
-     - +0.002
+     - +0.024 (sign-off)
      - 0
-     - 0 (router)
-     - 42,514
+     - 0 (sign-off)
+     - 42,580
      - 49.02%
      - slots_and_trees.rst, route_base.png
-   * - final, R2
+   * - final, R3
      - 8393ad4
-     - detailed route
-     - not read
-     - not read
+     - GDS, whole sign-off
+     - -1.618 (sign-off)
+     - -34.95
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 47,578
+     - 53.28%
+     - slots_and_trees.rst
+   * - base, R4 (set aside)
+     - 8393ad4
+     - GDS, sign-off stopped
+     - -0.529 (sign-off)
+     - -7.23
      - not read
      - 0
-     - see record
-     - 46,263 after the tree
-     - 53.28%
+     - not read
+     - not counted
+     - 49.02%
+     - slots_and_trees.rst
+   * - base, R2
+     - 8393ad4
+     - GDS, whole sign-off
+     - -0.069 (sign-off)
+     - -0.13
+     - +0.021 (sign-off)
+     - 0
+     - 42,593 minimum-area markers
+     - 42,514
+     - 49.02%
      - slots_and_trees.rst
    * - base, R1
      - 8393ad4

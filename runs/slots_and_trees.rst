@@ -196,3 +196,37 @@ it stood when R3 ran (a repair only on negative slack). The committed ECO
 stage is the R4 one, which the final revision's R3 also ran, so a rebuild of
 the base from a clean checkout gives R4, not R3. The ``A_DIN`` slew needs
 stronger channel buffers at the source, which is the next change to the flow.
+
+Run R3 of the final revision
+----------------------------
+
+The final revision took the same steps as the base's R3 to global route
+(0 overflow, setup +0.090 ns after the repair at global route) and then the
+committed ECO stage, at 8 threads from detailed routing on::
+
+   [INFO FLW-0960] routed: setup WNS 0.278 ns, TNS 0.00 ns, hold WNS -0.008 ns, 39 slew or capacitance violations
+   [INFO RSZ-0038] Inserted 122 buffers in 123 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its whole sign-off failed on seven checks, and every failure traces to that
+ECO::
+
+   FAIL  slack        setup/func/slow -1.62 ns, u_cfg/lock[1] to gen_slot_ram[9].../A_ADDR[5]; 42 endpoints miss
+   FAIL  electrical   110 slew pins, worst u_context_ram/place16158/A 2.94 ns; fanout21675/X 458.6 fF
+   FAIL  structure    a loop through hold21553, and fighting drivers on scan_out[5]
+   FAIL  equiv, rtl   the loop through scan_out[5]; 56 syndrome registers differ from the RTL
+   FAIL  antenna      16 nets, e1_payload[25] at ratio 455 and scan_in[6] at 824
+
+The buffers of ``repair_design`` again sat on the entry cycle's address
+paths, as in the base's R4.
+The port buffer moved ``scan_out[5]`` to a new net and left its old net,
+which still carried the port's name, on the hold cell that ends chain 5, so
+the written netlist drives the port twice. The project's scan shift
+simulation of the final database failed on that chain (``scan_out[5] is x``)
+for the same reason.
+The ECO stage's detailed route has no antenna repair, so the nets that it
+rerouted are not checked for antennas.
+The port buffer now keeps the port on its net and moves the driver instead
+(not yet run), and the ECO stage needs a repair that leaves the entry cycle
+alone and an antenna repair after its route.
+The base's R3, whose ECO made no such change, is clean in all of these.
