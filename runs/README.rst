@@ -48,7 +48,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 0 (sign-off)
      - 47,578
      - 53.28%
-     - slots_and_trees.rst
+     - slots_and_trees.rst, route_final.png
    * - base, R4 (set aside)
      - 8393ad4
      - GDS, sign-off stopped
