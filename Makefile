@@ -36,6 +36,7 @@ TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
 # Settings given on the command line count too, except those that name
 # only where results and reports go
 LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB BASE_ODB FINAL_ODB CLOCK_ODB PLACED_CLOCK_ODB \
+	POWER_ODB POWER_TABLE ACTIVITY \
 	HANDOFF_ODB HANDOFF_GDS HANDOFF_DIR HANDOFF_THREADS HANDOFF_RCX_RULES SCAN_ODB \
 	SIGNOFF_JOBS SIGNOFF_RELEASE
 OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$(if $(filter-out $(LOCATION_VARIABLES),$v),$v=$($v))))
@@ -49,7 +50,7 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin
 	$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
 GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
-CTS_HASH := $(call digest,$(PLACE_HASH),$(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(call config_until,Global route))
+CTS_HASH := $(call digest,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,pre_cts.tcl clock_tree.tcl post_cts.tcl),$(call config_until,Global route))
 GRT_HASH := $(call digest,$(CTS_HASH),$(FLOW_SCRIPTS)/pre_global_route.tcl,$(call config_until,Routing))
 ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk,)
 ECO_HASH := $(call digest,$(ROUTE_HASH),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_repair.tcl eco_figures.tcl extract_corners.tcl),)
@@ -85,7 +86,7 @@ place: gpl
 	$(call run_stage,place,3_place.odb,$(PLACE_HASH),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts: place
-	$(call run_stage,cts,4_cts.odb,$(CTS_HASH),do-cts)
+	$(call run_stage,cts,4_cts.odb,$(CTS_HASH),run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts)
 
 grt: cts
 	$(call run_stage,grt,5_1_grt.odb,$(GRT_HASH),do-5_1_grt)
