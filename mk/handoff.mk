@@ -73,19 +73,30 @@ handoff-sdc: handoff-views
 		ACU_HANDOFF_MODE=$(mode) ACU_HANDOFF_SDC="$(HANDOFF_SDC_$(mode))" \
 		RUN_LOG_NAME_STEM=handoff_$(mode)_sdc &&) true
 
-# The LEF check must pass the written abstract and reject a copy of it with
-# an obstruction on TopMetal2
-test-handoff-lef:
-	$(HANDOFF_LEF_CHECK) $(HANDOFF_PATH)/$(HANDOFF_NAME).lef $(HANDOFF_PATH)/$(HANDOFF_NAME)_west_pins.txt
-	@altered=$$(mktemp --suffix=.lef) && \
-	awk '{ print } /^ *OBS *$$/ && !added { print "      LAYER TopMetal2 ;"; print "        RECT 10 10 20 20 ;"; added = 1 }' \
-		$(HANDOFF_PATH)/$(HANDOFF_NAME).lef > $$altered; \
+# The LEF check runs on an altered copy of the abstract and must fail. $(1) is
+# the awk program that alters the copy, $(2) a text the failure must hold and
+# $(3) the alteration.
+define handoff_lef_rejects
+@altered=$$(mktemp --suffix=.lef) && \
+	awk '$(1)' $(HANDOFF_PATH)/$(HANDOFF_NAME).lef > $$altered && \
+	if cmp -s $$altered $(HANDOFF_PATH)/$(HANDOFF_NAME).lef; then \
+		rm -f $$altered; echo "error: the copy with $(3) is the same as the abstract"; exit 1; \
+	fi; \
 	output=$$($(HANDOFF_LEF_CHECK) $$altered $(HANDOFF_PATH)/$(HANDOFF_NAME)_west_pins.txt); \
 	status=$$?; \
 	rm -f $$altered; \
 	echo "$$output"; \
-	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'TopMetal2'; then \
-		echo "LEF check rejected the obstruction on TopMetal2, as it must"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q '$(2)'; then \
+		echo "LEF check rejected $(3), as it must"; \
 	else \
-		echo "error: the LEF check passed an obstruction on TopMetal2"; exit 1; \
+		echo "error: the LEF check passed $(3)"; exit 1; \
 	fi
+endef
+
+# The LEF check must pass the written abstract and reject a copy of it with
+# an obstruction on TopMetal2 and one with the Metal3 obstruction 9.6 um short
+# of the east edge
+test-handoff-lef:
+	$(HANDOFF_LEF_CHECK) $(HANDOFF_PATH)/$(HANDOFF_NAME).lef $(HANDOFF_PATH)/$(HANDOFF_NAME)_west_pins.txt
+	$(call handoff_lef_rejects,{ print } /^ *OBS *$$/ && !added { print "      LAYER TopMetal2 ;"; print "        RECT 10 10 20 20 ;"; added = 1 },TopMetal2,an obstruction on TopMetal2)
+	$(call handoff_lef_rejects,/^ *OBS *$$/ { obstructions = 1 } obstructions && $$1 == "LAYER" { layer = $$2 } obstructions && layer == "Metal3" && $$1 == "RECT" { $$4 -= 9.6 } { print },no obstruction on Metal3 covers,Metal3 obstructed short of the east edge)

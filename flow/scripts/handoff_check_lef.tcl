@@ -21,36 +21,76 @@ close $stream
 set pins {}
 set uses {}
 set obstructions {}
+set origin {0 0}
+set size {}
 set section ""
+set layer ""
 set number 0
 foreach line $lines {
   incr number
   if {[regexp {TopMetal2|TopVia2} $line]} {
     lappend failures "line $number names a layer of the chip's: [string trim $line]"
   }
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+  if {[regexp {^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;} $line -> x y]} {
+    set origin [list $x $y]
+  } elseif {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+    set size [list $width $height]
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
     set section $pin
+    set layer ""
     dict set pins $pin {}
   } elseif {[regexp {^\s*OBS\s*$} $line]} {
     set section OBS
+    set layer ""
   } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
     set section ""
   } elseif {$section ne "" && $section ne "OBS" && [regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $section} {
     set section ""
-  } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {$section ne "" && [regexp {^\s*LAYER\s+([^\s;]+)} $line -> layer]} {
     if {$section eq "OBS"} {
-      dict set obstructions $layer 1
+      dict lappend obstructions $layer
     } elseif {$layer ni [dict get $pins $section]} {
       dict lappend pins $section $layer
     }
+  } elseif {$section eq "OBS" && $layer ne "" &&
+            [regexp {^\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
   } elseif {$section ni {"" OBS} && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
     dict set uses $section $use
   }
 }
 
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  if {![dict exists $obstructions $layer]} {
-    lappend failures "no obstruction on $layer"
+# Outline obstructions
+# The outline is the macro's SIZE moved by its ORIGIN. A layer passes only
+# with one rectangle over the whole outline, since the chip's router must
+# find no gap along the edges.
+if {![llength $size]} {
+  lappend failures "no SIZE in the MACRO, so the die outline is unknown"
+} else {
+  lassign $origin x y
+  lassign $size width height
+  set left [expr {0 - $x}]
+  set bottom [expr {0 - $y}]
+  set right [expr {$width - $x}]
+  set top [expr {$height - $y}]
+  set tolerance 1e-6
+  set covering {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set covered 0
+    if {[dict exists $obstructions $layer]} {
+      foreach rect [dict get $obstructions $layer] {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 <= $left + $tolerance && $y1 <= $bottom + $tolerance &&
+            $x2 >= $right - $tolerance && $y2 >= $top - $tolerance} {
+          set covered 1
+        }
+      }
+    }
+    if {$covered} {
+      lappend covering $layer
+    } else {
+      lappend failures "no obstruction on $layer covers the die outline $left $bottom $right $top"
+    }
   }
 }
 
@@ -95,4 +135,4 @@ if {[llength $failures]} {
   exit 1
 }
 puts "LEF check of [file tail $lef_file]: PASS, [dict size $pins] pins\
-  ([dict size $west] west, $supplies supply), obstructions on [lsort [dict keys $obstructions]]"
+  ([dict size $west] west, $supplies supply), die outline obstructed on $covering"

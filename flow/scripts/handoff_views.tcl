@@ -24,7 +24,49 @@ if {!$routed} {
 }
 
 # Abstract
-write_abstract_lef -bloat_occupied_layers $directory/$name.lef
+# write_abstract_lef obstructs only the bounding box of the block's shapes,
+# which leaves the strips between it and the die edge open to the chip's
+# router. We rewrite its OBS section with the die outline on Metal1 to
+# TopMetal1 and on any other layer that it obstructed.
+set abstract $directory/$name.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+set stream [open $abstract]
+set lines [split [read $stream] \n]
+close $stream
+set first [lsearch -regexp $lines {^\s*OBS\s*$}]
+set last [lsearch -start $first -regexp $lines {^\s*END\s*$}]
+if {$first < 0 || $last < 0} {
+  puts "Error: no OBS section in $abstract"
+  exit 1
+}
+
+set obstructed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+foreach line [lrange $lines $first $last] {
+  if {[regexp {^\s*LAYER\s+([^\s;]+)} $line -> layer] && $layer ni $obstructed} {
+    lappend obstructed $layer
+  }
+}
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set outline [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {$edge / double($units)}
+}]
+set technology [ord::get_db_tech]
+set section [list "  OBS"]
+set written {}
+foreach layer [$technology getLayers] {
+  set layer_name [$layer getName]
+  if {$layer_name in $obstructed} {
+    lappend section "    LAYER $layer_name ;" "      RECT $outline ;"
+    lappend written $layer_name
+  }
+}
+lappend section "  END"
+
+set stream [open $abstract w]
+puts -nonewline $stream [join [lreplace $lines $first $last {*}$section] \n]
+close $stream
+puts "Abstract: die outline $outline obstructed on $written"
 
 # Netlists
 # The netlist with supplies keeps fillers, taps and decaps for LVS. The
@@ -36,7 +78,6 @@ write_verilog -include_pwr_gnd $directory/$name.pg.v
 # The platform's setRC leaves the cut layers in the database at a tenth of
 # the kit's resistance. Sign-off extracts with the technology LEF's values,
 # so we set those back first.
-set technology [ord::get_db_tech]
 set cuts {}
 set layer ""
 set stream [open $::env(TECH_LEF)]
@@ -106,8 +147,7 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-set die_west [[$block getDieArea] xMin]
-set units [$block getDbUnitsPerMicron]
+set die_west [$die xMin]
 set west {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

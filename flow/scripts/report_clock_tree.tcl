@@ -239,8 +239,17 @@ foreach name $clock_names {
   set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $port_times] 0]
   line [format "  port registers     %d (%d capture from inputs, %d launch to outputs)" \
     [dict size $port_times] $captured $launched]
-  line [format "  port skew          %.3f ns (min %.3f at %s, max %.3f at %s)" \
+  line [format "  port skew range    %.3f ns, latest minus earliest port register (earliest %.3f at %s, latest %.3f at %s)" \
     [expr {$port_high - $port_low}] $port_low $earliest $port_high $latest]
+  set distance -1
+  dict for {instance time} $port_times {
+    if {abs($time - $mean) > $distance} {
+      set distance [expr {abs($time - $mean)}]
+      set farthest $instance
+    }
+  }
+  line [format "  port from mean     %.3f ns, largest distance of a port register from the mean arrival of all %d registers, %.3f ns (%+.3f at %s)" \
+    $distance [dict size $registers] $mean [expr {[dict get $port_times $farthest] - $mean}] $farthest]
 
   # Memory clock pins
   if {[dict size $macros]} {
