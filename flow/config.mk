@@ -84,20 +84,30 @@ export POST_GLOBAL_PLACE_TCL = $(ACU_ROOT)/flow/scripts/post_global_place.tcl
 export ACU_SCAN_CHAINS = 8
 
 # Clock tree
-# Liberty's fanout limit of 8 holds on clock nets too.
-export CTS_CLUSTER_SIZE = 8
-# Buffers every 200 um on the trunk: at 100 um the 850 um from the north
-# pin to the registers' centre took eight of the 15 to 20 levels of base
-# run R3 (2.7 ns of insertion).
-export CTS_BUF_DISTANCE = 200
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(ACU_ROOT)/flow/scripts/pre_cts.tcl
-export POST_CTS_TCL = $(ACU_ROOT)/flow/scripts/post_cts.tcl
-# Bank clocks lead the registers by this much (ns). After the first tree the
-# kit's hold tables at the real slew gave the banks' inputs up to 0.94 ns of
-# hold at the slow corner and 0.37 ns at the fast one, against about 0.5 ns
-# of clock to output and channel buffer in front of them.
-export ACU_SRAM_CLOCK_OFFSET ?= 0.4
+# Built by the project's own script (clock_tree.tcl): clock gates at their
+# registers' centre, a trunk from each clock pin, then equal levels of
+# buffers. Liberty's fanout limit of 8 holds on clock nets too, and bounds
+# every tree net. Trunk buffers every 550 um keep the wire's own delay near
+# 0.06 ns a span. The tree starts at the smallest listed buffer, and a buffer
+# is upsized while a pin that it drives sees more than 0.2 ns of transition
+# at the slow corner, about 0.12 ns at the typical corner where sign-off
+# allows 0.15 ns at the registers.
+export ACU_CLOCK_FANOUT = 8
+export ACU_TRUNK_BUFFER = sg13g2_buf_16
+export ACU_TRUNK_SPACING = 550
+export ACU_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ACU_CLOCK_SLEW = 0.2
+export ACU_BALANCE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ACU_LATE_GATE_SLACK = 1.0
+# Bank clocks lead the registers by ACU_SRAM_CLOCK_LEAD (ns). After the first
+# tree the kit's hold tables at the real slew gave the banks' inputs up to
+# 0.94 ns of hold at the slow corner and 0.37 ns at the fast one, against
+# about 0.5 ns of clock to output and channel buffer in front of them. The
+# bank drivers join three levels above the registers and are sized from
+# ACU_SRAM_DRIVERS for the lead.
+export ACU_SRAM_CLOCK_LEVELS = 3
+export ACU_SRAM_CLOCK_LEAD = 0.44
+export ACU_SRAM_DRIVERS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Global route
 # The estimates now read sign-off's corner RC, so the margins only cover

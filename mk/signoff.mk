@@ -33,12 +33,13 @@ signoff-base signoff-final: signoff-%:
 		|| { echo "own check layout-$*: FAIL"; status=1; }; \
 	$(SIGNOFF_RUN) -D variant=$* $(SIGNOFF_WHOLE) --out build/so_$* > $(SIGNOFF_LOG)/$*-signoff.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOG)/$*-signoff.log; \
-	for check in xcheck scan-sim check-floorplan report-clock handoff; do \
+	for check in xcheck scan-sim check-floorplan report-clock clock-power handoff; do \
 		case $$check in \
 			xcheck) command="tests/xcheck/run.sh $*" ;; \
 			scan-sim) command="$(MAKE) --no-print-directory scan-sim REV=$* SCAN_ODB=$(CURDIR)/build/$*/results/6_final.odb" ;; \
 			check-floorplan) command="$(MAKE) --no-print-directory check-floorplan REV=$*" ;; \
 			report-clock) command="$(MAKE) --no-print-directory report-clock REV=$* CLOCK_ODB=build/$*/results/6_final.odb" ;; \
+			clock-power) command="$(MAKE) --no-print-directory report-clock-power REV=$*" ;; \
 			handoff) command="$(MAKE) --no-print-directory handoff REV=$*" ;; \
 		esac; \
 		if $$command > $(SIGNOFF_LOG)/$*-$$check.log 2>&1; then \
