@@ -17,7 +17,7 @@ utl::info FLW 962 "before repair: [acu_eco_format $before]"
 
 # Entry cycle
 # The walk entry's address and enables reach the banks in one cycle with
-# the banks' clock leading by ACU_SRAM_CLOCK_OFFSET, so a buffer on those
+# the banks' clock leading by ACU_SRAM_CLOCK_LEAD, so a buffer on those
 # nets costs setup directly. Their nets are closed to buffering, and only
 # their cells may be resized.
 set block [ord::get_db_block]
