@@ -318,7 +318,8 @@ Views of an earlier run in the folder are deleted first.
    * - LEF abstract
      - ``agnomen_acu.lef``
      - pins on Metal3 (west), Metal2 (north) and TopMetal1 (VDD, VSS),
-       obstructions on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2
+       the whole die obstructed on Metal1 to Metal5 and TopMetal1, nothing
+       on TopMetal2
    * - netlist
      - ``agnomen_acu.v``
      - flat, without fillers, antenna diodes and other physical-only cells
@@ -351,13 +352,22 @@ flow's stage hash, the OpenROAD version, the time of writing and the SHA-256
 of every view, so that each view can be traced to its run.
 
 **LEF abstract.**
-The hand-off checks the written abstract and fails if any line of it is on
-TopMetal2 or TopVia2, if an obstruction layer from Metal1 to TopMetal1 is
-missing, or if a pin is off its layer.
-``make test-handoff-lef`` shows the check rejecting a copy of the abstract
-with one obstruction added on TopMetal2.
-The obstructions cover the area that the block occupies, which leaves the
-9.6 um east margin and the lowest 6.93 um of the die open on every layer.
+The abstract obstructs the whole die, 0 0 to 1331.52 1731.24 um, with one
+rectangle on each of Metal1 to Metal5 and TopMetal1.
+The obstructions overlap the pins, which keep their own shapes: the signal
+pins on Metal2 and Metal3 at the die edge, and VDD and VSS as TopMetal1
+stripes.
+Nothing is written on TopMetal2 or TopVia2, so those layers stay free for
+the chip.
+OpenROAD's ``write_abstract_lef`` obstructs only the bounding box of the
+block's shapes, so the hand-off rewrites the abstract's OBS section with the
+die outline from the database.
+The hand-off check fails if any of the six layers lacks an obstruction over
+the outline given by the macro's SIZE and ORIGIN, if any line names
+TopMetal2 or TopVia2, or if a pin is off its layer.
+``make test-handoff-lef`` shows the check rejecting two altered copies of
+the abstract, one with an obstruction added on TopMetal2 and one with the
+Metal3 obstruction 9.6 um short of the east edge.
 
 **Parasitics.**
 The three files come from one extraction with the kit's OpenRCX rules

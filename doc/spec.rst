@@ -418,16 +418,17 @@ Clocks
      - 40 ns
      - ``acu_ahb``, the read side of ``acu_syndrome``, ``irq``
 
-Both trees start at the north edge.
+Both clock pins are on the north edge, and each drives a trunk to the centre
+of its registers, where its tree starts ("Clock tree" below).
 The only crossings are the synchronizers named above (reset state, request,
 acknowledge and the Gray pointers) and the request payload and response data,
 which are held steady by the handshake while they are sampled.
 
 The SRAM clock pins are clocked ahead of the registers that drive them, so
 that the banks' input hold needs no hold cells.
-The flow takes the banks off the tree before it is built and hangs them on a
-buffer per channel, 0.4 ns ahead of the registers' mean arrival, as derived
-under "Sizes and margins" (the trees reach 0.33 to 0.45 ns).
+Each channel's pair of banks, and the context bank, has a driver of its own
+that the tree sizes for a lead of 0.35 to 0.47 ns over the registers' mean
+arrival, as derived under "Sizes and margins".
 
 Resets
 ------
@@ -494,6 +495,119 @@ through ``acu_clock_gate`` (``sg13g2_slgcp_1``).
 Data registers qualified by a valid bit have no reset.
 We expect more than 80% of the flip-flops to be gated, a plan estimate that
 the project's own report measures once the design is placed.
+
+Clock tree
+----------
+
+The clock trees are built by the project's own script
+(``flow/scripts/clock_tree.tcl``), one stage of the flow in place of the
+flow's tree builder.
+Every register of a clock sits the same number of cells below the end of
+that clock's trunk, every tree net drives at most eight pins, and every
+buffer is as small as its load and its level's timing allow.
+The figures below are derived from the kit's Liberty at the slow corner and
+from the placed base, and the run record "Clock network of release 1.1"
+gives the measured trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - placement and size
+   * - trunk
+     - ``sg13g2_buf_16``, one beside the pin and one every 550 um
+     - south from the pin, then east or west, to the centre of the
+       registers that the clock reaches (``clk``: about 1,050 um to
+       (376, 923) um in the base)
+   * - distribution
+     - one buffer per quarter, two levels on ``clk``
+     - each at the centre of its quarter of the points below
+   * - joined levels
+     - buffers in groups of eight
+     - gates, buffers and free registers that lie the same number of cells
+       above their registers, nearest first
+   * - gate branch
+     - the clock gate, one buffer beside it, then groups of eight
+     - the gate at the centre of the pins it drives
+   * - bank drivers
+     - one per pair of slot banks and one for the context bank
+     - join three levels above the registers, sized for the lead
+
+**Fanout and groups.**
+Liberty gives every net a fanout limit of 8, and sign-off holds clock nets to
+it, so each buffer and gate drives at most eight pins.
+Groups are formed by halving a set of pins along its longer side, the first
+half taking a whole number of groups, so every group but the last is full.
+A group of eight registers in the placed base spans about 30 um, which is
+eight clock pins of 2.75 fF and about 100 um of wire, near 40 fF in all.
+
+**Buffer sizes and transition.**
+Sign-off allows 0.15 ns of transition at the register clock pins at the
+typical corner.
+The slow corner runs about 1.6 times slower, so the tree is built to 0.2 ns
+at the slow corner at every pin that a tree cell drives, about 0.125 ns at
+the typical corner.
+A ``buf_4`` drives 40 fF with about 0.1 ns of transition and 0.22 ns of
+delay, so every tree buffer starts as a ``buf_4`` and is upsized while a pin
+that it drives sees more than 0.2 ns.
+A ``buf_16`` draws four times the internal energy of a ``buf_4`` and loads
+its driver with 17 fF against 3.7 fF, so larger buffers are used only where
+the transition needs them.
+
+**Trunk.**
+At the slow corner a clock wire has about 2.5 ohm and 0.17 fF per um, so a
+550 um span is 1.4 kohm and 95 fF, an Elmore delay near 0.07 ns, which a
+``buf_16`` drives with under 0.1 ns of transition.
+The first trunk buffer stands beside the pin, so the port drives no long
+wire (release 1.0's port drove 850 um and reached 0.53 ns of transition at
+the tree's root).
+
+**Clock gates.**
+Each gate is placed at the centre of the pins that it drives before the tree
+is built, so its branch starts among its registers (the placed base had the
+gates 98 um from that centre on average, and 4.7 um after the move and
+legalization).
+An ``sg13g2_slgcp_1`` has the output drive of a ``buf_1``, so it drives only
+one buffer placed beside it, and that buffer drives the branch.
+A gate's clock arrives as many cells ahead of its registers as its branch is
+deep, three or four for the 70-register gates, and its enable is checked
+against that early edge.
+Gates whose enable has less than 1.0 ns of setup slack with ideal clocks
+therefore join the tree one level late, which clocks the gate and its
+registers one buffer delay after the rest (the stall-queue entries of the
+ordering tracker).
+
+**Balance.**
+Equal levels do not give equal delays: a buffer with a few close pins takes
+0.15 ns and one with eight spread pins 0.34 ns.
+From the trunk down, each level's buffers are resized one step at a time,
+``buf_1`` to ``buf_16``, towards the level's median arrival at the pins they
+drive, and never past the transition target, so the errors of one level are
+taken out below it.
+No dummy loads and no delay cells are used for balance.
+
+**Skew budget.**
+The port budgets count from the registers' mean arrival, and sign-off holds
+every register on a port path within 0.3 ns of that mean at every corner
+(2% of the period is 0.146 ns, so the 0.3 ns bound applies).
+We build the tree to 0.27 ns at placement and keep the rest for routing.
+The banks need their clock 0.35 to 0.47 ns ahead of the registers that drive
+their inputs ("SRAM clock offset" below), so the channel registers must stay
+within about 0.06 ns of the mean that the bank drivers are sized against.
+Hold between registers is repaired with delay cells, and a skew of up to
+0.5 ns across the block needed about as many hold buffers (743 in the base)
+as release 1.0's tree (753).
+
+**Bank drivers.**
+The drivers join three levels above the registers, so the banks are clocked
+three level delays less the driver's own delay ahead of the registers.
+Each driver takes the size, ``buf_1`` to ``buf_16``, whose lead over the
+registers' mean late arrival lies nearest 0.44 ns (about 0.41 ns as the
+midpoint of early and late arrival), among the sizes that keep the banks'
+clock transition within the tree's target.
+The delay cells that could trim the lead further were left out, because their
+transition at the banks' pins is over the target.
 
 Floorplan
 ---------
@@ -617,10 +731,9 @@ The bank clocks therefore lead the registers' mean arrival by 0.4 ns, which
 leaves every input a positive hold margin without hold cells at either
 corner, and costs the entry cycle 0.4 ns of its setup slack (0.7 to 1.3 ns on
 the enables and the address at placement).
-The tree builder alone had put the banks 0.55 ns behind the registers, so the
-flow takes their clock pins off the tree before it is built and then hangs each
-channel's pair, and the context bank, on a buffer of its own at the tap with
-the right arrival.
+A tree that treats the banks as ordinary sinks clocks them with the
+registers or later (the flow's own tree builder put them 0.55 ns behind), so
+the banks have drivers of their own, sized for the lead ("Clock tree").
 
 **Entry cycle.**
 With the SRAM clock 0.4 ns early, the path from E0 through arbitration to

@@ -99,15 +99,17 @@ export ACU_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ACU_CLOCK_SLEW = 0.2
 export ACU_BALANCE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ACU_LATE_GATE_SLACK = 1.0
-# Bank clocks lead the registers by ACU_SRAM_CLOCK_LEAD (ns). After the first
-# tree the kit's hold tables at the real slew gave the banks' inputs up to
-# 0.94 ns of hold at the slow corner and 0.37 ns at the fast one, against
-# about 0.5 ns of clock to output and channel buffer in front of them. The
-# bank drivers join three levels above the registers and are sized from
-# ACU_SRAM_DRIVERS for the lead.
+# Bank clocks lead the registers by 0.35 to 0.47 ns. After the first tree
+# the kit's hold tables at the real slew gave the banks' inputs up to 0.94 ns
+# of hold at the slow corner and 0.37 ns at the fast one, against about 0.5 ns
+# of clock to output and channel buffer in front of them. The bank drivers
+# join three levels above the registers and take the size from
+# ACU_SRAM_DRIVERS whose lead at the slow corner, against the registers' mean
+# late arrival, lies nearest ACU_SRAM_CLOCK_LEAD, which is about 0.41 ns as
+# the midpoint of early and late arrival.
 export ACU_SRAM_CLOCK_LEVELS = 3
 export ACU_SRAM_CLOCK_LEAD = 0.44
-export ACU_SRAM_DRIVERS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ACU_SRAM_DRIVERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Global route
 # The estimates now read sign-off's corner RC, so the margins only cover

@@ -9,8 +9,11 @@ Records of the runs are in the files named in the last column.
 From run T1 on, slack after the tree is the project's ``make report-cts``
 (propagated clocks, placement parasitics), slack at global route is the flow's
 repair log, and routed slack is the ECO stage's extracted timing with the
-flow's constraints. Sign-off's own figures are in signoff/pending and the
-README.
+flow's constraints. Sign-off's own figures are in the README and in
+runs/signoff.csv, the record of the run that the README names.
+The cells column counts standard cells without macros and fillers in the
+database of the stage reached: placed cells for placement runs, routed cells
+for runs that reached GDS, and both where the row says so.
 Rows from S1 on have ten region slots, those before it twelve.
 
 .. list-table::
@@ -24,9 +27,53 @@ Rows from S1 on have ten region slots, those before it twelve.
      - hold WNS (ns)
      - overflow
      - DRC
-     - cells placed
+     - cells
      - utilization
      - record
+   * - base, K4 (tree only)
+     - 8393ad4
+     - clock tree of R7's placement, estimated power and timing
+     - +0.108 (after the tree)
+     - 0.00
+     - repaired to the 0.08 margin
+     - not run
+     - not run
+     - not counted
+     - 49.03%
+     - clock_tree.rst
+   * - base, K3 (tree only)
+     - 8393ad4
+     - clock tree of R7's placement, estimated power and timing
+     - +0.003 (after the tree)
+     - 0.00
+     - repaired to the 0.08 margin
+     - not run
+     - not run
+     - not counted
+     - 49.03%
+     - clock_tree.rst
+   * - base, K2 (tree only)
+     - 8393ad4
+     - clock tree of R7's placement, estimated power and timing
+     - +0.068 (after the tree)
+     - 0.00
+     - repaired to the 0.08 margin
+     - not run
+     - not run
+     - not counted
+     - 49.03%
+     - clock_tree.rst
+   * - base, K1 (tree only)
+     - 8393ad4
+     - clock tree of R7's placement, estimated power and timing
+     - +0.100 (after the tree)
+     - 0.00
+     - repaired to the 0.08 margin
+     - not run
+     - not run
+     - not counted
+     - 49.03%
+     - clock_tree.rst
    * - base, R7 (README figures)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS
@@ -35,7 +82,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - +0.029 (sign-off)
      - 0
      - 0 (sign-off)
-     - 42,133
+     - 36,958 placed, 42,133 routed
      - 49.03%
      - closure.rst, route_base.png, congestion_base.png
    * - final, R7 (README figures)
@@ -46,7 +93,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - +0.044 (sign-off)
      - 0
      - 0 (sign-off)
-     - 47,033
+     - 41,702 placed, 47,033 routed
      - 53.29%
      - closure.rst, route_final.png, congestion_final.png
    * - base, R6 (stopped after routing)

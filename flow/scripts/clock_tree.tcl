@@ -4,7 +4,7 @@
 # the buffer levels that its own fanout needs, and the levels above join
 # gates, buffers and free registers of equal depth, nearest first. Buffer
 # sizes then even out the delays of each level, so no branch carries dummy
-# loads or delay cells, except the bank drivers that set the SRAM clock lead.
+# loads or delay cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -55,9 +55,9 @@ proc drive_group {clock group {location {}}} {
   if {$location ne ""} {
     lassign $location - x y
   }
-  set name "clock_${clock}_[incr ::tree_index($clock)]"
-  set buffer [odb::dbInst_create $::block $::start_master $name]
-  set output [odb::dbNet_create $::block $name]
+  set index [incr ::tree_index($clock)]
+  set buffer [odb::dbInst_create $::block $::start_master "clock_buffer_${clock}_$index"]
+  set output [odb::dbNet_create $::block "clock_net_${clock}_$index"]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   foreach point $group {
@@ -368,7 +368,8 @@ estimate_parasitics -placement
 
 # Bank clock lead
 # Each bank driver takes the size from ACU_SRAM_DRIVERS whose lead over the
-# registers' mean arrival at the slow corner lies nearest ACU_SRAM_CLOCK_LEAD.
+# registers' mean arrival at the slow corner lies nearest ACU_SRAM_CLOCK_LEAD,
+# among the sizes that keep the banks' clock transition within the target.
 proc register_mean {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -389,10 +390,15 @@ foreach driver $::bank_drivers {
     $driver swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
     set lead [expr {[register_mean] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+    utl::info FLW 949 [format "%s as %s: lead %.3f ns, transition %.3f ns" [$driver getName] $size $lead [load_slew $driver]]
+    if {[load_slew $driver] > $target_slew} continue
     if {abs($lead - $lead_target) < $best_error} {
       set best_error [expr {abs($lead - $lead_target)}]
       set best $size
     }
+  }
+  if {$best eq ""} {
+    set best [lindex $::env(ACU_SRAM_DRIVERS) end]
   }
   $driver swapMaster [[ord::get_db] findMaster $best]
   utl::info FLW 956 "[$driver getName] is $best"

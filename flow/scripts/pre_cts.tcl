@@ -138,8 +138,10 @@ foreach port {clk hclk} {
   set input_net $net
   set index 0
   foreach point $points {
+    # Instance and net names differ, or the written netlist declares one
+    # name twice
     set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_${port}_$index"]
-    set output_net [odb::dbNet_create $block "clock_trunk_${port}_$index"]
+    set output_net [odb::dbNet_create $block "clock_trunk_net_${port}_$index"]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $output_net

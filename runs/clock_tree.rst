@@ -1,0 +1,205 @@
+Clock network of release 1.1
+============================
+
+Release 1.0 spent a third of its power in the clock tree. This record
+measures that tree, follows the attempts that led to the project's own tree
+(flow/scripts/clock_tree.tcl), and gives the figures of the run that
+supports release 1.1. Every attempt was judged after the tree, with placement
+parasitics and sign-off's wire scaling, before anything was routed. Power at
+that stage is the estimate of ``make estimate-clock-power``: the typical
+corner, placement parasitics, and the workload's activity from release 1.0's
+sign-off run, each new tree cell taking the activity of the clock or gate
+output above it. On release 1.0's own tree the estimate gave 21.09 mW where
+sign-off's table gives 21.21 mW.
+
+The release 1.0 tree
+--------------------
+
+``make report-clock-power`` sums sign-off's per-instance power of the
+workload run (``build/so_REV/power/instances.tsv``) by group. The clock tree
+is every buffer and inverter reached from a clock port through buffers,
+inverters and clock gates, dummy loads included.
+
+.. list-table:: Release 1.0 (run R7), sign-off's per-instance power, typical corner
+   :header-rows: 1
+
+   * - group
+     - base cells
+     - base mW
+     - final cells
+     - final mW
+   * - SRAM macros
+     - 11
+     - 22.03
+     - 11
+     - 22.03
+   * - clock tree
+     - 3,357
+     - 21.21
+     - 3,537
+     - 21.50
+   * - clock gates
+     - 259
+     - 0.73
+     - 323
+     - 0.86
+   * - registers
+     - 8,183
+     - 17.35
+     - 8,705
+     - 17.43
+   * - other logic
+     - 82,800
+     - 4.16
+     - 81,299
+     - 4.25
+   * - total
+     -
+     - 65.48
+     -
+     - 66.08
+
+Of the base tree's 21.21 mW, 20.88 mW sat in 2,624 ``sg13g2_buf_16``.
+The tree builder had inferred that one buffer and used it everywhere::
+
+    [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+    [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+    [INFO CTS-0011]  Clock net "clk" for macros has 255 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 605 sinks.
+
+Below each clock gate it built an H-tree of its own, halving the sinks until
+each region held at most eight: 15 buffers for a gate with 55 registers, and
+three for each of the 128 ordering-count gates with five. A ``buf_16`` draws
+0.075 pJ of internal energy per rising edge at the typical corner, four times
+a ``buf_4``, and its input is 17 fF against 3.7 fF, so the buffers cost more
+than the 8,000 register clock pins that they drive. The 605 free registers
+were delayed to the depth of the gated branches by 66 delay buffers and 736
+dummy loads.
+
+Attempts
+--------
+
+**K1: the tree builder started at a trunk.**
+A line of ``buf_8`` from the pin to the registers' centre, with the tree
+builder given the trunk's end and every gated net over eight pins through
+``-clk_nets``, a list of ``buf_2``, ``buf_4`` and ``buf_8``, and no dummy
+loads. Power fell to 9.9 mW, but with the nets named the builder treats each
+gated net as a tree of its own and balances none of them against the rest:
+insertion 1.81 to 2.84 ns, 13 to 18 levels, and 15 nets with 16 pins, over
+Liberty's fanout limit of 8. Dropped.
+
+**K2: equal levels.**
+The project's own tree (``clock_tree.tcl``): each gate's registers grouped in
+eights by halving along the longer side, a buffer at each group's centre,
+and the levels above joining gates, buffers and free registers that lie the
+same number of cells above their registers. The first try started every
+buffer at ``buf_2`` and sized by the transition at the buffer's own output:
+the trunk was downsized to ``buf_2`` and the top levels drove 3 mm of wire
+with 0.66 ns stages, so insertion reached 4.2 ns. Measuring the transition
+at the farthest pin, a floor of ``buf_4``, a ``buf_16`` trunk and a
+quarter-split distribution above the joined levels gave 2.29 ns mean
+insertion at 6.4 mW, with the bank pins joined two levels above the
+registers for their lead.
+
+**K3: the clock gate stage.**
+A ``sg13g2_slgcp_1`` has the output drive of a ``buf_1``. Driving its
+branch directly, a gate took up to 0.42 ns and left transitions of 1.06 ns,
+and the spread of insertion grew to 1.17 ns. Each gate now drives one buffer
+placed beside it. The gates whose enables come from the ordering loop
+(stall-queue entries, local read entries) were still checked against a clock
+1.2 to 1.4 ns ahead of their registers, and missed by up to 0.02 ns after
+the tree's repair. Those with less than 1.0 ns of enable slack with ideal
+clocks now join one level late (4 gates in the base, 15 in the final
+revision). A threshold of 1.5 ns moved 44 gates and pulled the register
+mean late enough that a port register stood 0.35 ns from it, over
+sign-off's 0.3 ns. Putting the buffer ahead of such a gate instead was tried
+as well: the gate then drove its branch's long wires itself and took 1.3 ns.
+
+**K4: balancing by size.**
+Equal levels still differ in delay, 0.15 ns for a buffer with a few close
+pins and 0.34 ns for one with eight spread ones. Level by level from the
+trunk, each buffer is resized one step at a time, ``buf_1`` to ``buf_16``,
+towards its level's median arrival at the pins it drives, and never past the
+transition target. Mean insertion fell to 2.02 ns and its spread to 0.54 ns.
+A last pass upsizes any buffer that a lower level's upsizing left over the
+transition target (seven in the base).
+
+.. list-table:: Base revision after the tree, placement parasitics, slow corner
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (R7)
+     - K1
+     - K2
+     - K3
+     - K4 (release 1.1)
+   * - clock tree power, estimate
+     - 21.09 mW
+     - 9.93 mW
+     - 6.47 mW
+     - 6.32 mW
+     - 6.35 mW
+   * - tree buffers, dummy loads
+     - 2,534, 736
+     - 1,997, 0
+     - 1,390, 0
+     - 1,396, 0
+     - 1,395, 0
+   * - cells from port to register
+     - 11 to 15
+     - 13 to 18
+     - 9
+     - 9
+     - 9 to 10
+   * - insertion, min / mean / max
+     - 2.23 / 2.47 / 2.62 ns
+     - 1.81 / 2.53 / 2.84 ns
+     - 1.82 / 2.13 / 2.45 ns
+     - 1.82 / 2.07 / 2.27 ns
+     - 1.75 / 2.02 / 2.28 ns
+   * - port register farthest from the register mean
+     - 0.224 ns
+     -
+     -
+     - 0.256 ns
+     - 0.232 ns
+   * - SRAM clock lead
+     - 0.35 to 0.46 ns
+     - 0.30 to 0.47 ns
+     - 0.36 to 0.49 ns
+     - 0.33 to 0.42 ns
+     - 0.41 to 0.46 ns
+   * - worst transition on the tree
+     - 0.70 ns (root)
+     - 0.49 ns
+     - 0.28 ns
+     - 0.25 ns
+     - 0.25 ns
+   * - setup WNS after the tree's repair
+     - +0.104 ns
+     - +0.100 ns
+     - +0.068 ns
+     - +0.003 ns
+     - +0.108 ns
+   * - hold buffers
+     - 753
+     - 1,093
+     - 872
+     - 613
+     - 743
+
+Insertion and skew are the project's clock report (``make report-clock``),
+the midpoint of early and late arrival with derates. The K2 column is the
+run with the bank pins joined at level 2 (the first with a balanced lead),
+and K3 the run with the gate buffer beside the gate and no late gates. The
+final revision after K4: 6.22 mW, insertion 1.81 to 2.39 ns (mean 2.08),
+port register 0.267 ns from the mean, lead 0.35 to 0.44 ns, setup +0.101 ns,
+723 hold buffers.
+
+What was not judged here: routing, the routed extraction, and sign-off,
+which come from run R8 below.
+
+Run R8
+------
+
+To be completed from the run.
