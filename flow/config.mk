@@ -128,3 +128,10 @@ export CAP_MARGIN = 20
 # before detailed routing they left no room for the diodes that the antenna
 # repair after routing inserts (DPL-0036 on 79 of them in the base).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Routed ECO
+# The routed database is repaired when its hold at the fast corner, with
+# sign-off's extraction, is under 0.05 ns, and then to 0.07 ns. Release 1.0
+# signed off with +0.029 ns (base) and +0.044 ns (final) of hold, and the
+# base of run R9 left routing with +0.025 ns.
+export ACU_ECO_HOLD_MARGIN = 0.05

@@ -199,7 +199,41 @@ port register 0.267 ns from the mean, lead 0.35 to 0.44 ns, setup +0.101 ns,
 What was not judged here: routing, the routed extraction, and sign-off,
 which come from run R8 below.
 
-Run R8
+Run R8 (failed)
+---------------
+
+``make signoff`` from an empty build folder at 3a65c24 built both
+revisions with the K4 tree. Global routing had no overflow, and detailed
+routing took 10.8 minutes for the base and 20.6 for the final revision,
+against 24.7 and 33.5 in run R7. Sign-off failed on both revisions, at once,
+in every check that reads the netlist::
+
+    ERROR rtl  yosys exited with 1: .../layout/final.v:40599: ERROR: Cannot add
+      cell `\clock_clk_1' because a signal with the same name was already created
+    FAIL  parasitics  slow_1p08V_125C: 1402 of 40203 loaded nets have no or
+      partial parasitics (unrouted or open?): clock_hclk_28, clock_hclk_23, ...
+
+The tree script had given each buffer and its output net the same name, and
+so had the trunk. The written netlist then declares each name as a wire and
+as an instance, which Yosys and Icarus refuse (the scan simulation failed on
+the same lines), and the extracted parasitics of those 1,402 nets, the whole
+tree, were not matched to them.
+Since: instances are named ``clock_buffer_CLOCK_N`` and
+``clock_trunk_CLOCK_N``, nets ``clock_net_CLOCK_N`` and
+``clock_trunk_net_CLOCK_N``. A netlist written from the base tree of the fixed
+script has no name among both its 5,438 wires and its 39,129 instances.
+
+R8's timing figures (base setup +0.479 ns, hold +0.074 ns, insertion
+1.17 ns) leave the tree's wires out and are not used anywhere. The checks
+that read only the layout passed on both revisions: DRC, LVS, antennas,
+routing, placement, grid, clock slew and port skew.
+
+The same commit took the delay cells out of the bank drivers' sizes. In R8
+the weakest of them (``dlygate4sd3``) drove the banks' clock pins with
+0.22 to 0.25 ns of transition at the slow corner, over the tree's target,
+and the drivers now choose from ``buf_1`` to ``buf_16`` within the target.
+
+Run R9
 ------
 
 To be completed from the run.

@@ -367,9 +367,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Bank clock lead
-# Each bank driver takes the size from ACU_SRAM_DRIVERS whose lead over the
-# registers' mean arrival at the slow corner lies nearest ACU_SRAM_CLOCK_LEAD,
-# among the sizes that keep the banks' clock transition within the target.
+# The lead is the registers' mean late arrival at the slow corner less the
+# bank pin's. Each bank driver finds its tap, then takes the size from
+# ACU_SRAM_DRIVERS whose lead lies nearest ACU_SRAM_CLOCK_LEAD, among the
+# sizes that keep the banks' clock transition within the target.
 proc register_mean {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -381,6 +382,41 @@ proc register_mean {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 set lead_target $::env(ACU_SRAM_CLOCK_LEAD)
+proc bank_lead {driver} {
+  set bank_pin [lindex [lmap iterm [[[$driver findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  expr {[register_mean] - [get_property [get_pins "[[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName]"] arrival_max_rise]}
+}
+
+# Bank driver steps
+# The level that a driver joins sets its lead only to within the spread of
+# that level's arrivals (0.49 to 0.67 ns in the final revision of run R9's
+# tree). While one buffer delay more brings a driver's lead nearer the
+# target, a buffer of its own is put in front of it, at most two.
+foreach driver $::bank_drivers {
+  for {set step_count 0} {$step_count < 2} {incr step_count} {
+    set lead [bank_lead $driver]
+    set input [$driver findITerm A]
+    set point [drive_group clk [list [pin_point $input]] [pin_point $input]]
+    set step [lindex $::tree_buffers end]
+    set ::tree_buffers [lrange $::tree_buffers 0 end-1]
+    estimate_parasitics -placement
+    if {abs([bank_lead $driver] - $lead_target) < abs($lead - $lead_target)} continue
+
+    # No nearer: the buffer is taken out again
+    set net [[lindex $point 0] getNet]
+    $input disconnect
+    [$step findITerm A] disconnect
+    [$step findITerm X] disconnect
+    $input connect $net
+    odb::dbInst_destroy $step
+    odb::dbNet_destroy [$block findNet "clock_net_clk_$::tree_index(clk)"]
+    estimate_parasitics -placement
+    break
+  }
+  utl::info FLW 948 [format "%s: lead %.3f ns behind %d buffers of its own" [$driver getName] [bank_lead $driver] $step_count]
+}
+
+# Bank driver sizes
 foreach driver $::bank_drivers {
   set bank_pin [lindex [lmap iterm [[[$driver findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   set pin_name "[[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName]"

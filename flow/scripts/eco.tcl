@@ -3,7 +3,8 @@
 # finishing steps read, and then timed with the same extraction and corner
 # scaling as sign-off. The copy is written first because extraction drops
 # the router's patch wires (Metal2 to Metal4 minimum-area fixes). Only a
-# miss starts the repair, which runs in a session of its own (eco_repair.tcl).
+# miss, or hold under ACU_ECO_HOLD_MARGIN, starts the repair, which runs in a
+# session of its own (eco_repair.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -21,7 +22,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max
 
 lassign $figures setup hold slew capacitance
-if {$setup < 0 || $hold < 0 || $slew + $capacitance > 0} {
+if {$setup < 0 || $hold < $::env(ACU_ECO_HOLD_MARGIN) || $slew + $capacitance > 0} {
   set marker [open $::env(RESULTS_DIR)/5_eco.repair w]
   puts $marker $figures
   close $marker

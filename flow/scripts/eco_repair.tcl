@@ -55,7 +55,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_last_gasp
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin [expr {$::env(ACU_ECO_HOLD_MARGIN) + 0.02}]
 unset_dont_touch $entry_nets
 
 # Only new and resized cells move
