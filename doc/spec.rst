@@ -589,9 +589,11 @@ No dummy loads and no delay cells are used for balance.
 
 **Skew budget.**
 The port budgets count from the registers' mean arrival, and sign-off holds
-every register on a port path within 0.3 ns of that mean at every corner
-(2% of the period is 0.146 ns, so the 0.3 ns bound applies).
-We build the tree to 0.27 ns at placement and keep the rest for routing.
+every register on a port path within 0.5 ns of that mean at every corner
+(3% of the period is 0.219 ns, so in a block with macros the 0.5 ns bound
+applies).
+Every nanosecond of that distance comes out of a port budget, so we build
+the tree to 0.27 ns at placement, about what release 1.0's tree had there.
 The banks need their clock 0.35 to 0.47 ns ahead of the registers that drive
 their inputs ("SRAM clock offset" below), so the channel registers must stay
 within about 0.06 ns of the mean that the bank drivers are sized against.
@@ -602,12 +604,15 @@ as release 1.0's tree (753).
 **Bank drivers.**
 The drivers join three levels above the registers, so the banks are clocked
 three level delays less the driver's own delay ahead of the registers.
-Each driver takes the size, ``buf_1`` to ``buf_16``, whose lead over the
+That level's arrivals spread by about 0.15 ns, so a driver whose lead comes
+nearer the target one buffer delay later gets a buffer of its own in front
+of it, at most two.
+Each driver then takes the size, ``buf_1`` to ``buf_16``, whose lead over the
 registers' mean late arrival lies nearest 0.44 ns (about 0.41 ns as the
 midpoint of early and late arrival), among the sizes that keep the banks'
 clock transition within the tree's target.
-The delay cells that could trim the lead further were left out, because their
-transition at the banks' pins is over the target.
+The delay cells that could trim the lead more finely were left out, because
+their transition at the banks' pins is over the target.
 
 Floorplan
 ---------

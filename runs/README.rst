@@ -30,6 +30,72 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - base, R10 (README figures)
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.441 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 36,958 placed, 40,244 routed
+     - 49.03%
+     - clock_tree.rst, route_base.png, congestion_base.png
+   * - final, R10 (README figures)
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.593 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 41,702 placed, 44,953 routed
+     - 53.29%
+     - clock_tree.rst, route_final.png, congestion_final.png
+   * - base, R9
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS; hold under release 1.0's
+     - +0.480 (sign-off)
+     - 0.00
+     - +0.036 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 40,200 routed
+     - 49.03%
+     - clock_tree.rst
+   * - final, R9
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS; hold under release 1.0's
+     - +0.577 (sign-off)
+     - 0.00
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 44,870 routed
+     - 53.29%
+     - clock_tree.rst
+   * - base, R8 (failed)
+     - 8393ad4
+     - GDS, whole sign-off: FAIL, tree names declared twice in the netlist
+     - not used
+     - not used
+     - not used
+     - 0
+     - 0 (sign-off)
+     - not counted
+     - 49.03%
+     - clock_tree.rst
+   * - final, R8 (failed)
+     - 8393ad4
+     - GDS, whole sign-off: FAIL, tree names declared twice in the netlist
+     - not used
+     - not used
+     - not used
+     - 0
+     - 0 (sign-off)
+     - not counted
+     - 53.29%
+     - clock_tree.rst
    * - base, K4 (tree only)
      - 8393ad4
      - clock tree of R7's placement, estimated power and timing
@@ -74,7 +140,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - not counted
      - 49.03%
      - clock_tree.rst
-   * - base, R7 (README figures)
+   * - base, R7 (release 1.0)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS
      - +0.083 (sign-off)
@@ -84,8 +150,8 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 0 (sign-off)
      - 36,958 placed, 42,133 routed
      - 49.03%
-     - closure.rst, route_base.png, congestion_base.png
-   * - final, R7 (README figures)
+     - closure.rst
+   * - final, R7 (release 1.0)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS
      - +0.382 (sign-off)
@@ -95,7 +161,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 0 (sign-off)
      - 41,702 placed, 47,033 routed
      - 53.29%
-     - closure.rst, route_final.png, congestion_final.png
+     - closure.rst
    * - base, R6 (stopped after routing)
      - 8393ad4
      - routed, ECO check

@@ -111,8 +111,8 @@ placed beside it. The gates whose enables come from the ordering loop
 the tree's repair. Those with less than 1.0 ns of enable slack with ideal
 clocks now join one level late (4 gates in the base, 15 in the final
 revision). A threshold of 1.5 ns moved 44 gates and pulled the register
-mean late enough that a port register stood 0.35 ns from it, over
-sign-off's 0.3 ns. Putting the buffer ahead of such a gate instead was tried
+mean late enough that a port register stood 0.35 ns from it, against the
+0.27 ns that the tree is built to. Putting the buffer ahead of such a gate instead was tried
 as well: the gate then drove its branch's long wires itself and took 1.3 ns.
 
 **K4: balancing by size.**
@@ -236,4 +236,187 @@ and the drivers now choose from ``buf_1`` to ``buf_16`` within the target.
 Run R9
 ------
 
-To be completed from the run.
+``make signoff`` from an empty build folder at a429a4e. Both revisions
+signed off, SIGNOFF PASS with 28 checks each, and every own check passed,
+clock power included. The tree met every target of release 1.1 but one:
+hold at the fast corner came out at +0.036 ns in the base and +0.021 ns in
+the final revision, against release 1.0's +0.029 and +0.044 ns. The flow's
+own reading of the routed database with sign-off's extraction had been
++0.025 and +0.021 ns, and the ECO stage repaired only negative hold.
+
+.. list-table:: Run R9 against release 1.0, sign-off and the project's reports
+   :header-rows: 1
+
+   * - figure
+     - base, 1.0 (R7)
+     - base, R9
+     - final, 1.0 (R7)
+     - final, R9
+   * - clock tree power (``make report-clock-power``)
+     - 21.21 mW
+     - 6.47 mW
+     - 21.50 mW
+     - 6.45 mW
+   * - total power
+     - 65.48 mW
+     - 50.41 mW
+     - 66.08 mW
+     - 50.58 mW
+   * - setup WNS, slow
+     - +0.083 ns
+     - +0.480 ns
+     - +0.382 ns
+     - +0.577 ns
+   * - hold WNS, fast
+     - +0.029 ns
+     - +0.036 ns
+     - +0.044 ns
+     - +0.021 ns
+   * - mean register insertion, slow (``make report-clock``)
+     - 2.29 ns
+     - 1.89 ns
+     - 2.38 ns
+     - 1.99 ns
+   * - sign-off clock latency, skew, port skew
+     - 2.369, 0.338, 0.168 ns
+     - 1.975, 0.662, 0.293 ns
+     - 2.466, 0.427, 0.127 ns
+     - 2.077, 0.702, 0.345 ns
+   * - sign-off clock-pin slew, typical
+     - 90 ps
+     - 131 ps
+     - 66 ps
+     - 130 ps
+   * - SRAM clock lead (midpoints)
+     - 0.35 to 0.47 ns
+     - 0.38 to 0.52 ns
+     - 0.25 to 0.40 ns
+     - 0.37 to 0.58 ns
+   * - routed cells
+     - 42,133
+     - 40,200
+     - 47,033
+     - 44,870
+
+The lead still followed the spread of the level that the bank drivers join,
+0.58 ns for the final revision's first pair. Both misses led to the
+changes of 0b78449: bank drivers take up to two buffers of their own in
+front where that brings the lead nearer 0.44 ns, and the routed ECO repairs
+hold whenever it is under 0.05 ns, to 0.07 ns.
+
+Run R10
+-------
+
+``make signoff`` from an empty build folder at 0b78449 rebuilt both
+revisions to GDS with hand-off views at their pinned thread counts and
+gave, in one run::
+
+    SIGNOFF PASS agnomen_acu-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS agnomen_acu-final: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own check clock-power-base: PASS      (PASS clock tree power 6.510 mW, limit 12.700 mW)
+    own check clock-power-final: PASS     (PASS clock tree power 6.490 mW, limit 12.800 mW)
+    own check compare-revisions: PASS
+
+with every other own check passing (four-state, scan shift, floorplan,
+clock report, hand-off). The bank drivers took a buffer of their own in
+front where that brought the lead nearer the target (three of the base's
+six drivers, and three of the final revision's, one of them with two), and
+the ECO stage repaired hold
+after routing: from +0.030 to +0.053 ns in the base and from +0.017 to
++0.060 ns in the final revision, in the flow's reading with sign-off's
+extraction, with setup unchanged (``FLW-0962`` and ``FLW-0964``).
+
+.. list-table:: Release 1.1 (R10) against release 1.0 (R7)
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base, 1.0
+     - base, 1.1
+     - final, 1.0
+     - final, 1.1
+   * - clock tree power
+     - at most 12.7 / 12.8 mW
+     - 21.21 mW
+     - 6.51 mW
+     - 21.50 mW
+     - 6.49 mW
+   * - total power
+     - below 1.0's
+     - 65.48 mW
+     - 50.45 mW
+     - 66.08 mW
+     - 50.64 mW
+   * - setup WNS, slow
+     - at least 1.0's
+     - +0.083 ns
+     - +0.441 ns
+     - +0.382 ns
+     - +0.593 ns
+   * - hold WNS, fast
+     - at least 1.0's
+     - +0.029 ns
+     - +0.053 ns
+     - +0.044 ns
+     - +0.060 ns
+   * - mean register insertion, slow
+     - below 1.0's
+     - 2.29 ns
+     - 1.90 ns
+     - 2.38 ns
+     - 1.97 ns
+   * - SRAM clock lead (midpoints)
+     - 0.35 to 0.47 ns
+     - 0.35 to 0.47 ns
+     - 0.37 to 0.44 ns
+     - 0.25 to 0.40 ns
+     - 0.38 to 0.45 ns
+   * - sign-off clock skew, port skew
+     - port skew within 0.5 ns
+     - 0.338, 0.168 ns
+     - 0.671, 0.299 ns
+     - 0.427, 0.127 ns
+     - 0.714, 0.349 ns
+   * - sign-off clock-pin slew, typical
+     - at most 150 ps
+     - 90 ps
+     - 125 ps
+     - 66 ps
+     - 129 ps
+   * - clock tree cells
+     -
+     - 3,357
+     - 1,430
+     - 3,537
+     - 1,508
+   * - routed cells
+     -
+     - 42,133
+     - 40,244
+     - 47,033
+     - 44,953
+
+The clock tree of the base by master (``make report-clock-power``): 217
+``buf_1`` (0.08 mW), 387 ``buf_2`` (1.56 mW), 639 ``buf_4`` (1.91 mW), 98
+``buf_8`` (1.01 mW) and 89 ``buf_16`` (1.95 mW). Registers' own clock power,
+17.14 mW, and the clock gates', 0.65 mW, are outside the tree and did not
+change.
+
+The outline, pins, macros and grid of release 1.0 were compared with R10's
+base by ``make compare-revisions`` on release 1.0's base, built from
+f451a0a in a checkout of its own as far as global placement (the stage that
+the compare reads), against R10's base at the same stage::
+
+    Compared: die and core, 486 rows, 734 block pins (2 supply pins with 27 shapes),
+      11 macros with 33 supply pins, 2 supply nets with 30246 grid shapes (30246 distinct)
+    Revision compare: identical
+
+That build also showed that release 1.0 still builds. Both databases carry
+the same placement stage hash (ff5e8464bd6807c8), since nothing up to
+placement changed.
+
+What was not measured for R10: the bank input slew per corner
+(``make report-bank-pins``) and the hand-session timing of the port arcs
+with the driving cells kept (doc/integration.rst says which tables are
+still release 1.0's). The skew doubled against release 1.0 and is listed as
+open in the README.

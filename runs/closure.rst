@@ -423,3 +423,15 @@ with the release bars compared each figure with the record and passed::
 
 The own checks passed again on both revisions, and the revision compare
 found outline, pins, macros and grid identical.
+
+Release 1.1
+-----------
+
+Release 1.1 replaced the clock network (run record "Clock network of
+release 1.1", runs/clock_tree.rst). Two closure changes came with it. The
+routed ECO stage now also runs when hold at the fast corner is under
+0.05 ns, and repairs it to 0.07 ns, because run R9 left routing with
++0.036 ns (base) and +0.021 ns (final) at sign-off, under release 1.0's
+figures. And the clock report counts a net's fanout without antenna diodes,
+as sign-off does, since the diodes that antenna repair puts on clock nets
+had made it list nets of up to 14 loads that sign-off passes.

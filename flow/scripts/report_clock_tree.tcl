@@ -166,7 +166,7 @@ foreach name $clock_names {
   }
 
   # Walk the tree from the port through buffers, inverters and clock gates
-  set counts [dict create buffer 0 inverter 0 gate 0 load 0 other 0]
+  set counts [dict create buffer 0 inverter 0 gate 0 load 0 other 0 diode 0]
   set tree_pins [list]
   set registers [dict create]
   set macros [dict create]
@@ -176,7 +176,16 @@ foreach name $clock_names {
     set queue [lassign $queue entry]
     lassign $entry net level gated
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    lappend fanouts [list [llength $loads] [get_full_name $net]]
+
+    # Antenna diodes count as loads on the net but not to its fanout, as
+    # sign-off counts them
+    set counted 0
+    foreach pin $loads {
+      if {![string match *antenna* [get_property [$pin instance] ref_name]]} {
+        incr counted
+      }
+    }
+    lappend fanouts [list $counted [get_full_name $net]]
     foreach pin $loads {
       lappend tree_pins $pin
       set instance [$pin instance]
@@ -188,6 +197,9 @@ foreach name $clock_names {
       set kind [kind $instance]
       if {$kind eq "other"} {
         dict incr counts other
+        if {[string match *antenna* [get_property $instance ref_name]]} {
+          dict incr counts diode
+        }
         continue
       }
       set driven 0
@@ -278,7 +290,7 @@ foreach name $clock_names {
   line [format "  levels             %d to %d cells between the port and a register" \
     [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
   if {[dict get $counts other]} {
-    line "  other loads        [dict get $counts other] pins on the tree that are neither sinks nor tree cells"
+    line "  other loads        [dict get $counts other] pins on the tree that are neither sinks nor tree cells, [dict get $counts diode] of them antenna diodes"
   }
 
   # Fanout
