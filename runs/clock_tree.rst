@@ -420,3 +420,17 @@ What was not measured for R10: the bank input slew per corner
 with the driving cells kept (doc/integration.rst says which tables are
 still release 1.0's). The skew doubled against release 1.0 and is listed as
 open in the README.
+
+Release 1.1
+-----------
+
+The record of run R10 was committed as 3c27c63, with documents only, and
+``make signoff SIGNOFF_RELEASE=1`` at that commit, on R10's build folder,
+found every layout stage unchanged by hash and gave::
+
+    SIGNOFF PASS agnomen_acu-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS agnomen_acu-final: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with every own check passing again, the revision compare included. CI
+(``.ci/run`` on a fresh clone with an empty home folder) passed its eight
+steps at 3c27c63.

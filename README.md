@@ -19,14 +19,18 @@ five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit.
 
-**Status: both revisions signed off by run R10 (commit 0b78449), the basis
-of release 1.1.** One `make signoff` from an empty build folder at 0b78449
-rebuilt both revisions to GDS with hand-off views, recorded sign-off's
-figures (runs/signoff.csv) and gave SIGNOFF PASS for `-D variant=base` and
+**Status: both revisions signed off. Release 1.1 is commit 3c27c63.**
+One `make signoff` from an empty build folder at 0b78449 (run R10) rebuilt
+both revisions to GDS with hand-off views, recorded sign-off's figures
+(runs/signoff.csv) and gave SIGNOFF PASS for `-D variant=base` and
 `-D variant=final` (28 checks each), with every own check passing and the
-revision compare identical. Release 1.0 is commit f451a0a (run R7), the
-previous release. Nothing stands in signoff/pending. RTL is frozen at
-8393ad4, and the outline with it.
+revision compare identical. At the release commit 3c27c63, which adds only
+the record and documents, `make signoff SIGNOFF_RELEASE=1` found every
+layout stage's inputs unchanged by hash and gave SIGNOFF PASS for both
+revisions with the release bars (29 checks each, figures compared with the
+record), and every own check passed again. Release 1.0 is commit f451a0a
+(run R7), the previous release. Nothing stands in signoff/pending. RTL is
+frozen at 8393ad4, and the outline with it.
 
 Release 1.1 replaces the clock network: the project's own tree
 (flow/scripts/clock_tree.tcl, specification "Clock tree") in place of the
@@ -42,7 +46,7 @@ at the fast corner. Cell counts leave out the 11 macros and the fillers.
 
 | target | specification | base | final | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits | PASS, 28 checks | PASS, 28 checks | `make signoff` |
+| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks with the release bars | PASS, 29 checks with the release bars | `make signoff SIGNOFF_RELEASE=1` at 3c27c63 |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.441 / +1.881 / +2.568 ns | +0.593 / +1.867 / +2.548 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty | +0.104 / +0.091 / +0.053 ns | +0.167 / +0.111 / +0.060 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.901 / +5.306 / +6.095 ns | +4.351 / +5.480 / +6.078 ns | `signoff run` |
@@ -122,7 +126,8 @@ Closed:
 - Release 1.1's clock network: clock tree power 6.5 mW in both revisions
   against 21.2 and 21.5 mW, every timing target of the release met.
 - Sign-off of both revisions from one `make signoff` build from an empty
-  folder (run R10), own checks included. Release 1.0 at f451a0a (run R7).
+  folder (run R10), own checks included, and release 1.1 at 3c27c63 with the
+  release bars. Release 1.0 at f451a0a (run R7).
 - Hand-off views of both revisions built by `make handoff`, with Liberty
   models for both modes at three corners, and a LEF abstract that obstructs
   the whole die on Metal1 to TopMetal1 (doc/integration.rst).
