@@ -39,7 +39,7 @@ The chip's clock tree must allow for the block's own insertion delay.
 The timing models give it as the shortest and the longest path from the
 clock pin to a clock sink, for a rising edge that is ideal at the pin:
 
-.. list-table:: Insertion delay from the pin in ns, hand-off of run R7
+.. list-table:: Insertion delay from the pin in ns, hand-off of run R10
    :header-rows: 1
 
    * - clock, revision
@@ -47,21 +47,61 @@ clock pin to a clock sink, for a rising edge that is ideal at the pin:
      - typ
      - fast
    * - ``clk``, base
-     - 1.38 to 2.00
-     - 0.91 to 1.30
-     - 0.64 to 0.91
+     - 1.44 to 2.20
+     - 0.91 to 1.37
+     - 0.61 to 0.90
    * - ``clk``, final
-     - 1.52 to 2.11
-     - 1.00 to 1.38
-     - 0.70 to 0.98
+     - 1.51 to 2.34
+     - 0.96 to 1.47
+     - 0.65 to 0.97
    * - ``hclk``, base
-     - 0.77 to 1.01
-     - 0.49 to 0.65
-     - 0.34 to 0.44
+     - 0.72 to 0.91
+     - 0.46 to 0.57
+     - 0.31 to 0.37
    * - ``hclk``, final
-     - 0.78 to 0.94
-     - 0.50 to 0.61
-     - 0.35 to 0.42
+     - 0.84 to 0.99
+     - 0.53 to 0.62
+     - 0.35 to 0.41
+
+The skew inside the block is given below for the slow corner, where it is
+largest.
+Sign-off's clock skew is the latest less the earliest arrival at the
+clock's registers, and its port skew is the largest distance of a register
+on a port path from the mean arrival of all the clock's registers.
+Sign-off holds the port skew within 0.5 ns on ``clk`` and 0.6 ns on
+``hclk`` in functional mode.
+The project's clock report (``make report-clock``) takes the midpoint of
+the early and the late arrival with derates, and gives the same distance
+from the mean and the range of the port registers' arrivals.
+
+.. list-table:: Skew at the slow corner in ns, run R10
+   :header-rows: 1
+
+   * - figure
+     - ``clk``, base
+     - ``clk``, final
+     - ``hclk``, base
+     - ``hclk``, final
+   * - sign-off, clock skew
+     - 0.671
+     - 0.714
+     - 0.187
+     - 0.148
+   * - sign-off, port skew
+     - 0.299
+     - 0.349
+     - 0.098
+     - 0.084
+   * - clock report, port registers from the mean
+     - 0.271
+     - 0.329
+     - 0.089
+     - 0.078
+   * - clock report, range of the port registers
+     - 0.509
+     - 0.429
+     - 0.172
+     - 0.140
 
 Resets
 ------
@@ -214,8 +254,8 @@ stripes of their net, with these straps assumed:
 
 Every stripe is then fed at least every 150 um of its length, and
 neighbouring straps stand 65 um apart, well clear of TM2.bR.
-With these straps the whole sign-off runs of run R7 read 0.12% of drop on the
-base and 0.16% on the final revision, both on VSS.
+With these straps the whole sign-off runs of run R10 read 0.08% of drop on
+the base and 0.09% on the final revision (run R7: 0.12% and 0.16%).
 *Agnomen-ACU specification*, section "Power grid", assumes straps at most
 200 um apart, but no sign-off run has judged a pitch wider than 150 um, so a
 chip grid that departs from the table must be judged again.
@@ -378,8 +418,9 @@ The slow and fast files differ from the typical one only in their
 sign-off does at those corners.
 Names that hold a slash are escaped in the SPEF and written as escaped
 identifiers in the netlists, so the files agree with each other.
-On run R7 the extracted values of both revisions are identical to
-sign-off's, which writes the same names with ``|`` as its divider.
+On run R7 the extracted values of both revisions were identical to
+sign-off's, which writes the same names with ``|`` as its divider. That
+comparison was not made again for run R10.
 
 **Constraints.**
 Each SDC is written from the committed constraints of its mode, with the
@@ -400,24 +441,20 @@ The models of the two modes differ only at the reset inputs, where
 neither has an arc.
 
 **Status.**
-The current views of both revisions come from run R7, a ``make signoff``
-from an empty build folder at commit 672f82e, which runs ``make handoff`` on
-each revision's final database.
-Both manifests name that commit with no uncommitted changes, and databases
-with SHA-256 b6e85ea8 (base) and ce2e561a (final).
-The hand-off took about four minutes for the base and two for the final on
-two threads.
-Both abstracts passed the LEF check, both west pin lists matched the
-committed order, and the two revisions' abstracts and pin lists are
-identical.
-Sign-off refused to run in that ``make signoff``, which gave it the release
-and record options together, so each revision's whole sign-off was run again
-on the same database as a recording run.
-``make signoff`` now gives the two options in separate runs.
-Both passed, but neither has been judged with the release bars, so no views
-have been handed over.
-In the final netlist of run R7, ``scan_out[5]`` has a single driver, its port
-buffer, like every other scan output.
+The current views of both revisions are those of release 1.1. Run R10, a
+``make signoff`` from an empty build folder at commit 0b78449, ran
+``make handoff`` on each revision's final database, and the release run at
+3c27c63, on the same databases, wrote them again, so both manifests name
+3c27c63, with databases of SHA-256 ddff4f7c (base) and 6f969b8f (final).
+The two sets of views are identical except for the date line of the SPEF
+files.
+Both abstracts passed the LEF check, and both west pin lists matched the
+committed order.
+The views are those of a run that passed sign-off with the release bars, so
+they can be handed over.
+In the final netlist of run R7, ``scan_out[5]`` had a single driver, its
+port buffer, like every other scan output, and the scan shift simulation of
+run R10 passed on both netlists.
 
 The final revision is the one to integrate once its quarantine feature has
 passed the customer's security review.
@@ -429,9 +466,9 @@ Timing model against sign-off
 
 The table of port arcs below sets four arcs of the functional model at the
 slow corner beside sign-off's timing of the same ports, for both revisions of
-run R7.
-The models are those of the hand-off of run R7, and the slacks are the worst
-that the whole sign-off run of R7 on the same database lists for each port,
+run R10.
+The models are those of the hand-off of run R10, and the slacks are the worst
+that the whole sign-off run of R10 on the same database lists for each port,
 in ``func`` mode at ``slow_1p08V_125C``.
 Sign-off's figure is also given counted from the clock pin, as the model
 counts.
@@ -439,24 +476,25 @@ For an input that is the period less the setup uncertainty, the reference
 arrival, the external delay and the slack, and for an output the period and
 the reference arrival less the external delay, the setup uncertainty and the
 slack.
-The reference arrivals are sign-off's:
+The reference arrivals are sign-off's arrivals at the reference pins of the
+port delays:
 
-.. list-table:: Reference arrivals at the slow corner in ns, sign-off of run R7
+.. list-table:: Reference arrivals at the slow corner in ns, sign-off of run R10
    :header-rows: 1
 
    * - clock
      - base
      - final
    * - ``clk``
-     - 2.369
-     - 2.466
+     - 1.981
+     - 2.058
    * - ``hclk``
-     - 1.198
-     - 1.234
+     - 0.902
+     - 0.985
 
 Output arcs are read from the model at sign-off's load of 15 fF.
 
-.. list-table:: Port arcs at the slow corner, run R7
+.. list-table:: Port arcs at the slow corner, run R10
    :header-rows: 1
 
    * - port, revision
@@ -466,104 +504,110 @@ Output arcs are read from the model at sign-off's load of 15 fF.
      - sign-off from the clock pin (ns)
    * - ``s_axi_awaddr[3]``, base
      - setup to ``clk``
-     - -0.403, -0.457
-     - +2.415 at 3.3
-     - -1.003
+     - -0.400, -0.471
+     - +2.461 at 3.3
+     - -0.661
    * - ``s_axi_awaddr[3]``, final
      - setup to ``clk``
-     - -0.458, -0.498
-     - +2.292 at 3.3
-     - -0.977
+     - -0.518, -0.565
+     - +2.342 at 3.3
+     - -0.619
    * - ``ahb_hready``, base
      - setup to ``hclk``
-     - 1.678, 1.050
-     - +6.363 at 11.0
-     - 0.840
+     - 1.683, 1.150
+     - +6.581 at 11.0
+     - 0.917
    * - ``ahb_hready``, final
      - setup to ``hclk``
-     - 1.932, 1.271
-     - +6.169 at 11.0
-     - 0.997
+     - 1.816, 1.221
+     - +6.251 at 11.0
+     - 1.164
    * - ``m_axi_araddr[3]``, base
      - ``clk`` to output
-     - 2.475, 2.463
-     - +3.573 at 2.9
-     - 2.977
+     - 2.468, 2.456
+     - +3.642 at 2.9
+     - 2.520
    * - ``m_axi_araddr[3]``, final
      - ``clk`` to output
-     - 2.484, 2.469
-     - +3.651 at 2.9
-     - 2.996
+     - 2.459, 2.444
+     - +3.730 at 2.9
+     - 2.509
    * - ``irq``, base
      - ``hclk`` to output
-     - 1.349, 1.335
-     - +8.901 at 10.0
-     - 1.696
+     - 1.434, 1.411
+     - +8.752 at 10.0
+     - 1.550
    * - ``irq``, final
      - ``hclk`` to output
-     - 1.494, 1.467
-     - +8.780 at 10.0
-     - 1.853
+     - 1.623, 1.602
+     - +8.707 at 10.0
+     - 1.678
 
-Most of the difference is the clock ports' drive, which the model leaves to
+Part of the difference is the clock ports' drive, which the model leaves to
 the chip.
 Sign-off drives each clock through an ``sg13g2_buf_2`` into the pin's
-capacitance (176 fF on ``clk`` and 96 fF on ``hclk`` in the base, 191 fF and
-111 fF in the final).
-At this corner that adds 0.53 to 0.58 ns to every ``clk`` to output arc and
-0.34 to 0.39 ns to every ``hclk`` one.
-We wrote the slow ``func`` models of run R7 again by hand in a session of the
-same kind, which reproduces the hand-off models byte for byte, but with the
-driving cells kept, and read these rise values for the four ports:
+capacitance (18.2 fF on ``clk`` and 18.0 fF on ``hclk`` in the base,
+18.7 fF and 17.6 fF in the final).
+At this corner that adds 0.084 ns to every ``clk`` to output arc and
+0.083 ns to every ``hclk`` one in the base, and 0.086 ns and 0.082 ns in
+the final revision.
+The slow ``func`` models of run R10 were written again in a session of the
+same kind, ``flow/scripts/handoff_timing_model.tcl`` on each revision's
+final database and slow SPEF of the hand-off, which reproduces the hand-off
+models byte for byte.
+With the SDC's driving cells kept in that session, these rise values were
+read for the four ports:
 
-.. list-table:: Model arcs with the driving cells kept, run R7, slow corner
+.. list-table:: Model arcs with the driving cells kept, run R10, slow corner
    :header-rows: 1
 
    * - port
      - base (ns)
      - final (ns)
    * - ``s_axi_awaddr[3]``
-     - -0.907
-     - -0.955
+     - -0.460
+     - -0.559
    * - ``ahb_hready``
-     - 1.352
-     - 1.573
+     - 1.623
+     - 1.763
    * - ``m_axi_araddr[3]``
-     - 3.003
-     - 3.028
+     - 2.552
+     - 2.545
    * - ``irq``
-     - 1.698
-     - 1.883
+     - 1.517
+     - 1.705
 
 The outputs then agree with sign-off within 0.04 ns.
 The inputs need a second look, because sign-off lists each endpoint with its
 worst path only.
 An input's listed slack is therefore the worst among the endpoints where that
 input starts the worst path, and it can lie above the input's own worst.
-A timing session with sign-off's libraries, parasitics and constraints on the
-same databases, which matches sign-off's slacks at every listed endpoint of
-these ports to 0.1 ps, finds the inputs' own worst setup slack lower:
+Sign-off's timing script of that mode and corner was run again on the same
+databases, with its libraries, parasitics and constraints, and with a
+search of every endpoint from the two inputs in place of its reports.
+It matches sign-off's slacks at every listed endpoint of these ports to
+0.1 ps, and finds the inputs' own worst setup slack lower:
 
-.. list-table:: Worst setup slack of the inputs, same timing as sign-off, run R7
+.. list-table:: Worst setup slack of the inputs, same timing as sign-off, run R10
    :header-rows: 1
 
    * - port, revision
      - worst slack (ns)
      - from the clock pin (ns)
    * - ``s_axi_awaddr[3]``, base
-     - +2.033
-     - -0.621
+     - +2.016
+     - -0.216
    * - ``s_axi_awaddr[3]``, final
-     - +1.967
-     - -0.651
+     - +2.024
+     - -0.301
    * - ``ahb_hready``, base
-     - +5.629
-     - 1.573
+     - +5.726
+     - 1.773
    * - ``ahb_hready``, final
-     - +5.354
-     - 1.813
+     - +5.449
+     - 1.966
 
-Against these, the models with the driving cells kept come within 0.31 ns on
+Against these, the models with the driving cells kept come within 0.26 ns on
 both inputs, which is of the size of sign-off's 5% derates that the model
 does not carry.
 The large gap on ``ahb_hready`` in the first table comes from the listing and

@@ -416,10 +416,9 @@ the same placement stage hash (ff5e8464bd6807c8), since nothing up to
 placement changed.
 
 What was not measured for R10: the bank input slew per corner
-(``make report-bank-pins``) and the hand-session timing of the port arcs
-with the driving cells kept (doc/integration.rst says which tables are
-still release 1.0's). The skew doubled against release 1.0 and is listed as
-open in the README.
+(``make report-bank-pins``). The integration notes give R10's insertion,
+skew and port arcs, the hand-session tables included. The skew doubled
+against release 1.0 and is listed as open in the README.
 
 Release 1.1
 -----------
