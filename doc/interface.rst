@@ -296,7 +296,7 @@ after the wait states of a core access, and so is QCLEAR in the base revision.
      - ID
      - RO
      - ``[31:16]`` 0x4143, ``[15:8]`` version 1, ``[7:4]`` revision (0 base,
-       1 final), ``[3:0]`` ``REGION_SLOTS``
+       1 final, 2 final with ECO 1), ``[3:0]`` ``REGION_SLOTS``
    * - 0x0004
      - STATUS
      - RO
@@ -432,6 +432,72 @@ When it is full a new syndrome is dropped and the overflow flag is set.
 A pop takes effect on the FIFO's write side up to four ``clk`` cycles later,
 so a fault decided in that time after a pop from a full FIFO is still dropped.
 A pop and a new fault never lose or repeat an entry otherwise.
+Every syndrome enters through one write port.
+A fault decided by the check (causes 1 to 5) takes the port in the cycle
+after its decision, and a cause-6 syndrome waits for a cycle in which no such
+fault comes.
+While a cause-6 syndrome waits, the W route holds the next burst's head.
+
+Syndrome reserve (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is the final revision with ECO 1.
+It keeps the last four of the eight entries for counted faults, so that a
+quarantined stream, or any stream whose writes disagree with their
+``AWLEN``, can't crowd out the counted faults of other streams.
+The rules above hold, with these exceptions.
+
+A syndrome of cause 5 or cause 6 is stored only while fewer than four
+entries are used, as the FIFO's write side counts them.
+The write side sees a pop up to four ``clk`` cycles late, so for that long
+its count can be one higher than STATUS shows, never lower.
+A refused cause-6 syndrome counts as a drop and sets the overflow flag.
+A refused cause-5 syndrome is discarded without a flag.
+A cause-5 syndrome never takes the write port from a waiting cause-6
+syndrome: in a cycle with both, the cause-6 syndrome takes the port and the
+cause-5 syndrome is discarded without a flag.
+Responses, ``irq``, STATUS, SYND_POP and the overflow clear are as in the
+final revision.
+
+.. list-table:: Syndromes at the write port, revision 2
+   :header-rows: 1
+
+   * - syndrome at the port
+     - entries used, as the write side counts them
+     - outcome
+   * - cause 1 to 4
+     - 0 to 7
+     - stored
+   * - cause 1 to 4
+     - 8
+     - dropped, overflow flag set
+   * - cause 5
+     - 0 to 3
+     - stored
+   * - cause 5
+     - 4 to 8
+     - discarded, no flag
+   * - cause 6
+     - 0 to 3
+     - stored
+   * - cause 6
+     - 4 to 8
+     - dropped, overflow flag set
+   * - cause 5 and a waiting cause 6 in one cycle
+     - any
+     - cause 6 as in its rows above, cause 5 discarded without a flag
+   * - cause 1 to 4 and a waiting cause 6 in one cycle
+     - any
+     - the counted fault as in its rows above, cause 6 waits
+
+For example, with three entries used, a quarantined stream's cause-5
+syndrome is stored and the count is four.
+Its next cause-5 syndrome is discarded, and a WLAST mismatch is dropped with
+the overflow flag set, while a counted fault of another stream is stored, up
+to the eighth entry.
+Software that reads the revision field must treat 1 and 2 alike for
+quarantine and QCLEAR, since quarantine is present whenever the field is 1
+or more.
 
 Rewrite lock
 ~~~~~~~~~~~~

@@ -1,0 +1,16 @@
+include = "signoff/agnomen_acu.common.toml"
+name = "agnomen_acu-eco1"
+design = "designs/eco1.json"
+patience = 4
+
+# The patched sources and the ECO's database (make eco1)
+[files]
+synth = "build/eco1/results/1_2_yosys.v"
+odb = "build/eco1/results/6_final.odb"
+gds = "build/eco1/results/6_final.gds"
+
+# The final revision's routed database is the start
+[frozen]
+start = "build/final/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 changes the syndrome unit's logic and the ID read data on the routed final revision, and nothing else may move"
