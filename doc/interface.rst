@@ -449,8 +449,13 @@ The rules above hold, with these exceptions.
 
 A syndrome of cause 5 or cause 6 is stored only while fewer than four
 entries are used, as the FIFO's write side counts them.
-The write side sees a pop up to four ``clk`` cycles late, so for that long
-its count can be one higher than STATUS shows, never lower.
+The write side counts a syndrome as used from the cycle in which it is
+stored, and sees a pop up to four ``clk`` cycles after the ``hclk`` edge
+that makes it.
+Its count is therefore never lower than the number of syndromes that
+really wait, and can be higher by the pops of those four cycles.
+STATUS, on the ``hclk`` side, sees a stored syndrome up to four ``hclk``
+cycles late, so the two counts can differ in both directions for that long.
 A refused cause-6 syndrome counts as a drop and sets the overflow flag.
 A refused cause-5 syndrome is discarded without a flag.
 A cause-5 syndrome never takes the write port from a waiting cause-6

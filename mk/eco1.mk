@@ -19,3 +19,30 @@ eco1-copy:
 # Patched RTL synthesized as the final revision, the reference for equivalence
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory synth REV=final BUILD_NAME=eco1 ACU_RTL_DIR=$(ECO1_SRC)/rtl
+
+.PHONY: eco1 eco1-layout
+
+# Layout: the final revision rebuilt (every stage skipped while its hash
+# matches), then the ECO script on a copy of its routed database. The stage
+# is skipped while the final database, the patch and the script are those
+# of its last run.
+eco1: eco1-synth
+	$(MAKE) --no-print-directory final REV=final
+	$(MAKE) --no-print-directory eco1-layout REV=final BUILD_NAME=eco1
+
+ECO1_START := build/final/results/6_final
+eco1-layout:
+	@mkdir -p $(RESULTS)
+	@hash=$$( (cat $(ECO1_START).odb.hash; echo $(TOOLS) $(NUM_CORES) $(OVERRIDES); \
+		cat eco/eco1.patch $(FLOW_SCRIPTS)/eco1.tcl) | sha256sum | cut -c1-16); \
+	if [ -f $(RESULTS)/6_final.odb ] && [ "$$(cat $(RESULTS)/6_final.odb.hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "eco1: 6_final.odb matches inputs $$hash, skipped"; \
+	else \
+		echo "eco1: running ($$hash)"; \
+		rm -f $(RESULTS)/6_final.odb.hash; \
+		cp $(ECO1_START).odb $(RESULTS)/5_eco1_start.odb && \
+		cp $(ECO1_START).sdc $(RESULTS)/5_eco1_start.sdc && \
+		cp $(ECO1_START).sdc $(RESULTS)/5_route.sdc && \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco1.tcl RUN_LOG_NAME_STEM=5_6_eco1 && \
+		$(ORFS) do-finish do-gds && echo $$hash > $(RESULTS)/6_final.odb.hash; \
+	fi

@@ -10,37 +10,58 @@ SIGNOFF_WHOLE = $(if $(SIGNOFF_RELEASE),--release,--record)
 REVISIONS := base final
 SIGNOFF_LOG := build/signoff_log
 
-.PHONY: signoff signoff-base signoff-final signoff-compare signoff-bench signoff-early
+.PHONY: signoff signoff-base signoff-final signoff-eco1 signoff-compare signoff-compare-eco1 signoff-bench signoff-early \
+	signoff-layout-base signoff-layout-final signoff-layout-eco1
 
 # Whole run: both revisions rebuilt to GDS side by side, each at its own
-# thread count, the command on each, and the project's own checks beside
-# it. Every step runs even when an earlier one fails, and the target fails
-# if any did.
+# thread count, ECO 1 on the rebuilt final revision, the command on all
+# three, and the project's own checks beside it. Every step runs even when
+# an earlier one fails, and the target fails if any did.
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(REVISIONS)) || status=1; \
-	$(MAKE) --no-print-directory signoff-compare || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(addprefix signoff-,$(REVISIONS) eco1) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-compare signoff-compare-eco1 || status=1; \
 	echo "make signoff: results in $(SIGNOFF_LOG)"; \
 	grep -h -e '^SIGNOFF' -e '^own check' $(SIGNOFF_LOG)/*.log; \
 	exit $$status
 
-# One revision: layout, the command, then the own checks
-signoff-base signoff-final: signoff-%:
+# Layout of one revision. A failure is kept in a marker, so that the
+# command and the own checks still run on whatever was built.
+signoff-layout-base signoff-layout-final: signoff-layout-%:
 	@mkdir -p $(SIGNOFF_LOG)
+	@rm -f $(SIGNOFF_LOG)/$*-layout.failed
+	@$(MAKE) --no-print-directory final REV=$* > $(SIGNOFF_LOG)/$*-layout.log 2>&1 \
+		|| touch $(SIGNOFF_LOG)/$*-layout.failed
+
+signoff-layout-eco1: signoff-layout-final
+	@rm -f $(SIGNOFF_LOG)/eco1-layout.failed
+	@$(MAKE) --no-print-directory eco1 > $(SIGNOFF_LOG)/eco1-layout.log 2>&1 \
+		|| touch $(SIGNOFF_LOG)/eco1-layout.failed
+
+# One revision: the command, then the own checks. ECO 1 is the final
+# revision's design under another build name and sign-off configuration.
+signoff_rev = $(if $(filter eco1,$(1)),final,$(1))
+signoff_config = $(if $(filter eco1,$(1)),$(ECO1_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG) -D variant=$(1))
+signoff_make = $(MAKE) --no-print-directory REV=$(call signoff_rev,$(1)) BUILD_NAME=$(1)
+
+signoff-base signoff-final signoff-eco1: signoff-%: signoff-layout-%
 	@status=0; \
-	$(MAKE) --no-print-directory final REV=$* > $(SIGNOFF_LOG)/$*-layout.log 2>&1 \
-		|| { echo "own check layout-$*: FAIL"; status=1; }; \
-	$(SIGNOFF_RUN) -D variant=$* $(SIGNOFF_WHOLE) --out build/so_$* > $(SIGNOFF_LOG)/$*-signoff.log 2>&1 || status=1; \
+	if [ -f $(SIGNOFF_LOG)/$*-layout.failed ]; then echo "own check layout-$*: FAIL"; status=1; fi; \
+	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_WHOLE) --out build/so_$* \
+		> $(SIGNOFF_LOG)/$*-signoff.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOG)/$*-signoff.log; \
+	rm -f $(SIGNOFF_LOG)/$*-own.log; \
 	for check in xcheck scan-sim check-floorplan report-clock clock-power handoff; do \
 		case $$check in \
 			xcheck) command="tests/xcheck/run.sh $*" ;; \
-			scan-sim) command="$(MAKE) --no-print-directory scan-sim REV=$* SCAN_ODB=$(CURDIR)/build/$*/results/6_final.odb" ;; \
-			check-floorplan) command="$(MAKE) --no-print-directory check-floorplan REV=$*" ;; \
-			report-clock) command="$(MAKE) --no-print-directory report-clock REV=$* CLOCK_ODB=build/$*/results/6_final.odb" ;; \
-			clock-power) command="$(MAKE) --no-print-directory report-clock-power REV=$*" ;; \
-			handoff) command="$(MAKE) --no-print-directory handoff REV=$*" ;; \
+			scan-sim) command="$(call signoff_make,$*) scan-sim SCAN_ODB=$(CURDIR)/build/$*/results/6_final.odb \
+				SCAN_CHAINS=$(CURDIR)/build/$(call signoff_rev,$*)/reports/scan_chains.txt" ;; \
+			check-floorplan) command="$(call signoff_make,$*) check-floorplan \
+				CHECK_ODB=build/$(if $(filter eco1,$*),eco1/results/6_final.odb,$*/results/3_3_place_gp.odb)" ;; \
+			report-clock) command="$(call signoff_make,$*) report-clock CLOCK_ODB=build/$*/results/6_final.odb" ;; \
+			clock-power) command="$(call signoff_make,$*) report-clock-power POWER_TABLE=build/so_$*/power/instances.tsv" ;; \
+			handoff) command="$(call signoff_make,$*) handoff" ;; \
 		esac; \
 		if $$command > $(SIGNOFF_LOG)/$*-$$check.log 2>&1; then \
 			echo "own check $$check-$*: PASS" | tee -a $(SIGNOFF_LOG)/$*-own.log; \
@@ -51,16 +72,25 @@ signoff-base signoff-final: signoff-%:
 	done; \
 	exit $$status
 
-# Outline, pins, macros and grid of the two final databases
-signoff-compare:
+# Outline, pins, macros and grid of the two final databases, and of ECO 1
+# against the final revision. $(1) and $(2) are the builds compared.
+define compare_revisions
 	@mkdir -p $(SIGNOFF_LOG)
-	@if $(MAKE) --no-print-directory compare-revisions BASE_ODB=build/base/results/6_final.odb \
-		FINAL_ODB=build/final/results/6_final.odb > $(SIGNOFF_LOG)/compare.log 2>&1; then \
-		echo "own check compare-revisions: PASS" | tee $(SIGNOFF_LOG)/compare-own.log; \
+	@if $(MAKE) --no-print-directory compare-revisions BASE_ODB=build/$(1)/results/6_final.odb \
+		FINAL_ODB=build/$(2)/results/6_final.odb BUILD_NAME=$(2) > $(SIGNOFF_LOG)/compare-$(2).log 2>&1; then \
+		echo "own check compare-revisions-$(1)-$(2): PASS" | tee $(SIGNOFF_LOG)/compare-$(2)-own.log; \
 	else \
-		echo "own check compare-revisions: FAIL, log in $(SIGNOFF_LOG)/compare.log" | tee $(SIGNOFF_LOG)/compare-own.log; \
+		echo "own check compare-revisions-$(1)-$(2): FAIL, log in $(SIGNOFF_LOG)/compare-$(2).log" \
+			| tee $(SIGNOFF_LOG)/compare-$(2)-own.log; \
 		exit 1; \
 	fi
+endef
+
+signoff-compare:
+	$(call compare_revisions,base,final)
+
+signoff-compare-eco1:
+	$(call compare_revisions,final,eco1)
 
 # Testbench on the RTL of both revisions
 signoff-bench:

@@ -14,3 +14,19 @@ gds = "build/eco1/results/6_final.gds"
 start = "build/final/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 changes the syndrome unit's logic and the ID read data on the routed final revision, and nothing else may move"
+
+# Targets from the gate list of flow/scripts/eco1.tcl: 14 new cells (2 for
+# the fault kind, 1 for the select, 8 for the write side's used[2], 3 for
+# store and drop; the ID bits only rewire 2 cells) and the 34 nets that it
+# creates or reconnects. No repair was planned.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 14
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34

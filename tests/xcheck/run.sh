@@ -2,7 +2,7 @@
 # Four-state Icarus run of agnomen_acu: no control output may be unknown after
 # reset. A second run drives unknown valids into the design and must fail, to
 # show that the check can see an unknown at all.
-# Usage: tests/xcheck/run.sh [base|final]
+# Usage: tests/xcheck/run.sh [base|final|eco1]
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,9 +12,9 @@ mkdir -p "$out"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-defines="-DFUNCTIONAL"
-[ "$variant" = final ] && defines="$defines -DACU_QUARANTINE"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/$variant.json'))['files']))")
+design=designs/$variant.json
+defines="-DFUNCTIONAL $(python3 -c "import json; print(' '.join('-D' + d for d in json.load(open('$design'))['defines']))")"
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # The kit's cell models carry specify paths that Icarus reports as unsupported
 # and then ignores, which is what we want in a zero-delay run.
