@@ -72,7 +72,7 @@
       "+test=quarantine",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=flood"
+      "+test=flood +revision=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -265,3 +265,156 @@ in the specification except where the table says otherwise.
      - no fault; the entry-cycle budget used an old setup figure and was
        corrected
      - ``make report-cts``, sign-off ``slack``; runs/slots_and_trees.rst
+
+ECO 1
+-----
+
+The plan of ECO 1 (the syndrome reserve of revision 2) was reviewed against
+the requirements and the interface specification before any change was
+made, and five findings followed, E1 to E5.
+The plan was fixed as the table says.
+With the interface specification amended, the ECO was then reviewed once
+more, by a pass that got only the requirements, the amended interface
+specification and the ECO plan and had no part in them.
+It worked cases through the write port, the count and its pop window, the
+overflow flag, the resets, quarantine and its clear and the gate-level
+delivery, and reported nine findings, E6 to E14.
+It found no fault in the write port's select, store, drop and ready terms,
+in ``rst_n`` alone, or in the W route with the AHB-Lite clock stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A cause-5 syndrome that the reserve discards still holds the write
+       port, because a mismatch syndrome waits while any decision fault is
+       at the port. With a quarantined stream reading every cycle, another
+       stream's cause-6 syndrome waits for the whole flood, the W route's
+       head stops, and every write stalls.
+     - high
+     - A cause-5 syndrome never holds the port against a waiting cause-6
+       one: the cause-6 syndrome takes the port and the cause-5 one is
+       discarded without a flag. Store, drop and select are built from the
+       source that takes the port.
+     - ``+test=flood`` (the write behind each mismatched one moves on within
+       its bound, no W gap over 64 cycles); it fails on the final revision
+       (``tests/eco1/run_frozen.sh``)
+   * - E2
+     - A quarantined stream's own early- and late-WLAST writes make a cause-6
+       syndrome every two or three cycles, fill the four free entries and
+       drop other streams' counted faults with the overflow flag set.
+     - high
+     - The reserve covers causes 5 and 6, each stored only while fewer than
+       four entries are used. A refused cause-6 syndrome counts as a drop, a
+       refused cause-5 one does not.
+     - ``+test=flood`` (every counted fault stored, the overflow flag
+       judged in each pop window)
+   * - E3
+     - Any stream allowed to write makes cause-6 syndromes through passed
+       writes and is never quarantined, so it could still fill the FIFO.
+     - medium
+     - Covered by E2's rule: cause 6 from any stream is held to the first
+       four entries.
+     - ``+test=flood`` (mismatched writes of a permitted stream)
+   * - E4
+     - The revision field moves from 1 to 2, a constant folded into the
+       read-data OR terms, which the plan's gate list left out, so
+       equivalence fails on two read-data bits. A driver that tests for
+       revision 1 would treat the ECO part as having no quarantine.
+     - medium
+     - The ECO script rewires both read-data cones. The field is 0 base, 1
+       final, 2 final with ECO 1, and quarantine is present when it is 1 or
+       more (interface, "Register map").
+     - sign-off ``equiv`` of ECO 1 against the resynthesized patched RTL;
+       the ID read with ``+revision`` on all three revisions
+   * - E5
+     - The routed database has no free site, and the existing late-fix
+       stage lets resized cells move in its legalization, which breaks "no
+       existing cell moved".
+     - low
+     - Fillers are removed only under the new cells and the rows filled
+       again, and the ECO stage runs no legalization.
+     - sign-off ``frozen`` on ECO 1 (placement, clock tree, pins, pin order,
+       outline, ports), goal ``cells_moved`` 0
+   * - E6
+     - The plan edits the routed netlist but names no RTL patch, bench
+       change or sign-off configuration, so the edit could only be compared
+       with the final RTL, which differs at ``ahb_hrdata[5:4]`` and in the
+       store term.
+     - high
+     - The patch in ``eco/`` holds the RTL, bench and model changes, and
+       ECO 1 has its own sign-off configuration with a ``[frozen]`` table.
+     - sign-off ``equiv``, ``rtl`` and ``bench`` on ECO 1
+   * - E7
+     - The base keeps the crowd-out by cause 6: eight writes with a wrong
+       ``WLAST`` fill the FIFO and another stream's cause-3 fault is then
+       dropped.
+     - medium
+     - None in the base, whose layout is not changed by this ECO. The
+       interface states the weakness for revisions 0 and 1, and the README
+       lists it.
+     - none
+   * - E8
+     - Software written for the earlier map that tests for revision 1 never
+       writes QCLEAR on the ECO part, so a quarantined stream stays so until
+       ``rst_n``.
+     - medium
+     - None in the design, since the ECO plan fixes the field at 2. The
+       interface and the integration notes tell software to test for 1 or
+       more.
+     - the ID read with ``+revision`` on all three revisions
+   * - E9
+     - The interface gave no cycle in which a cause-6 syndrome reaches the
+       port, so with two entries used and two cause-5 faults around it a
+       bench could not decide between cause 6 stored and cause 6 dropped.
+     - medium
+     - The interface gives the cycle (after the W buffer finishes the
+       burst) and the table's last rows take precedence. The bench accepts
+       either outcome only where the count is not determined.
+     - ``+test=flood`` (overflow flag per window, cause-6 bound)
+   * - E10
+     - "One higher than STATUS" was wrong: STATUS sees a stored syndrome
+       late as well, and the start of the four-cycle window was not given.
+     - low
+     - The interface defines the write side's count and starts the window
+       at the ``hclk`` edge that ends the SYND_POP data phase.
+     - the bench's refusal check, which counts a pop as seen four ``clk``
+       cycles after its transfer ends
+   * - E11
+     - No order was given between an overflow clear and a drop in the
+       crossing, so STATUS[16] after a clear could read either value.
+     - low
+     - A row in "Requests that meet": a drop sets the flag when it reaches
+       the ``hclk`` side, up to four ``hclk`` cycles after it happens, even
+       in the cycle of a clear.
+     - none; no run sweeps the clear against a drop
+   * - E12
+     - ``hresetn`` alone: the reset row did not say that the overflow flag
+       is cleared, nor what becomes of a syndrome that reaches the FIFO just
+       after ``hresetn`` falls.
+     - low
+     - The reset row says both.
+     - ``+test=syndrome`` and ``+test=resets`` reset ``hresetn`` alone
+       against the FIFO; a syndrome in the two cycles after the fall is not
+       aimed at
+   * - E13
+     - A refused cause-5 fault leaves no syndrome and no flag, while the
+       requirements describe a fault as SLVERR, a syndrome and an interrupt.
+     - low
+     - None: the ECO plan asks for the silent discard, the master still
+       gets SLVERR, and the stream's quarantine was reported by its counted
+       faults. Listed in the README.
+     - ``+test=flood`` (a window without a mismatch must leave the flag
+       clear)
+   * - E14
+     - It was not stated whether a QCLEAR write takes the context memories
+       and so delays a check by a cycle.
+     - low
+     - The interface states that it takes no memory and delays no check.
+     - ``+test=quarantine`` (``quarantine_clear_edge``)

@@ -551,67 +551,13 @@ capacitance (18.2 fF on ``clk`` and 18.0 fF on ``hclk`` in the base,
 At this corner that adds 0.084 ns to every ``clk`` to output arc and
 0.083 ns to every ``hclk`` one in the base, and 0.086 ns and 0.082 ns in
 the final revision.
-The slow ``func`` models of run R10 were written again in a session of the
-same kind, ``flow/scripts/handoff_timing_model.tcl`` on each revision's
-final database and slow SPEF of the hand-off, which reproduces the hand-off
-models byte for byte.
-With the SDC's driving cells kept in that session, these rise values were
-read for the four ports:
-
-.. list-table:: Model arcs with the driving cells kept, run R10, slow corner
-   :header-rows: 1
-
-   * - port
-     - base (ns)
-     - final (ns)
-   * - ``s_axi_awaddr[3]``
-     - -0.460
-     - -0.559
-   * - ``ahb_hready``
-     - 1.623
-     - 1.763
-   * - ``m_axi_araddr[3]``
-     - 2.552
-     - 2.545
-   * - ``irq``
-     - 1.517
-     - 1.705
-
-The outputs then agree with sign-off within 0.04 ns.
-The inputs need a second look, because sign-off lists each endpoint with its
-worst path only.
-An input's listed slack is therefore the worst among the endpoints where that
-input starts the worst path, and it can lie above the input's own worst.
-Sign-off's timing script of that mode and corner was run again on the same
-databases, with its libraries, parasitics and constraints, and with a
-search of every endpoint from the two inputs in place of its reports.
-It matches sign-off's slacks at every listed endpoint of these ports to
-0.1 ps, and finds the inputs' own worst setup slack lower:
-
-.. list-table:: Worst setup slack of the inputs, same timing as sign-off, run R10
-   :header-rows: 1
-
-   * - port, revision
-     - worst slack (ns)
-     - from the clock pin (ns)
-   * - ``s_axi_awaddr[3]``, base
-     - +2.016
-     - -0.216
-   * - ``s_axi_awaddr[3]``, final
-     - +2.024
-     - -0.301
-   * - ``ahb_hready``, base
-     - +5.726
-     - 1.773
-   * - ``ahb_hready``, final
-     - +5.449
-     - 1.966
-
-Against these, the models with the driving cells kept come within 0.26 ns on
-both inputs, which is of the size of sign-off's 5% derates that the model
-does not carry.
-The large gap on ``ahb_hready`` in the first table comes from the listing and
-not from the model.
+The differences on the inputs are larger, because sign-off lists each
+endpoint with its worst path only, so an input's listed slack is the worst
+among the endpoints where that input starts the worst path and can lie above
+the input's own worst.
+The arcs in this table were not compared with models written with the
+driving cells kept, nor with a search of every endpoint from the inputs,
+since no committed script makes either comparison.
 Hold arcs were not compared, because sign-off reports only the mean
 reference arrival and not the early arrival that a hold check takes from the
 reference pin.

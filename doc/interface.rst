@@ -257,6 +257,10 @@ When the upstream ``WLAST`` disagrees with ``AWLEN``:
 - the write is answered with ``BRESP`` SLVERR, and a syndrome with cause 6 is
   written.
 
+A write that the check faults (causes 1 to 5) and whose ``WLAST`` disagrees
+gets both syndromes: the fault's when it is decided, and the cause-6 one when
+its W burst has been drained.
+
 For a passed write the block withholds the last downstream beat of such a
 burst until every earlier write has been answered downstream, and holds later
 W beats until the response of this write has returned.
@@ -436,7 +440,15 @@ Every syndrome enters through one write port.
 A fault decided by the check (causes 1 to 5) takes the port in the cycle
 after its decision, and a cause-6 syndrome waits for a cycle in which no such
 fault comes.
-While a cause-6 syndrome waits, the W route holds the next burst's head.
+A cause-6 syndrome is offered to the port in the cycle after the W buffer
+finishes its burst, which is the cycle after the upstream ``WLAST`` beat for
+a blocked write or a late ``WLAST``, and after the last padded beat for an
+early ``WLAST`` of a passed write.
+While a cause-6 syndrome waits, the W route holds the next burst's head, so
+its first downstream beat waits too.
+In revisions 0 and 1 nothing is reserved, so a run of WLAST mismatches (and
+in revision 1 of cause-5 faults) can fill the FIFO and drop later counted
+faults until software pops.
 
 Syndrome reserve (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +463,7 @@ A syndrome of cause 5 or cause 6 is stored only while fewer than four
 entries are used, as the FIFO's write side counts them.
 The write side counts a syndrome as used from the cycle in which it is
 stored, and sees a pop up to four ``clk`` cycles after the ``hclk`` edge
-that makes it.
+that ends the SYND_POP data phase.
 Its count is therefore never lower than the number of syndromes that
 really wait, and can be higher by the pops of those four cycles.
 STATUS, on the ``hclk`` side, sees a stored syndrome up to four ``hclk``
@@ -490,7 +502,8 @@ final revision.
      - dropped, overflow flag set
    * - cause 5 and a waiting cause 6 in one cycle
      - any
-     - cause 6 as in its rows above, cause 5 discarded without a flag
+     - cause 6 as in its rows above, and cause 5 discarded without a flag
+       whatever the count
    * - cause 1 to 4 and a waiting cause 6 in one cycle
      - any
      - the counted fault as in its rows above, cause 6 waits
@@ -533,6 +546,7 @@ count at 1.
 A QCLEAR write takes effect in one ``clk`` cycle while its transfer waits.
 It is the cycle in which a CONTEXT or REGION access, with its address phase
 on the same ``hclk`` edge, would take the context memories.
+The clear itself takes no memory, so no check waits for it.
 Without contention, walk entry admits an address in the cycle after its
 upstream handshake (cycle ``n + 1`` for a handshake in cycle ``n``).
 The order of a clear and an admission is fixed:
@@ -574,6 +588,10 @@ Requests that meet
        admitted a cycle earlier faults with cause 5 (see "Quarantine")
    * - a syndrome pop and a new fault
      - the new syndrome is appended; see the FIFO rule above
+   * - an overflow clear and a drop
+     - a drop reaches the ``hclk`` side up to four ``hclk`` cycles after it
+       happens, and sets the flag in that cycle even when a clear comes in
+       the same cycle, so a drop shortly before a clear can show after it
    * - downstream and local responses of one ID
      - each returns in the order of its address; neither passes the other
    * - downstream and local responses of different IDs
@@ -617,7 +635,10 @@ crossing of the reset state to the other domain.
        Checks and data go on unchanged.
        A configuration request that the core has already seen completes with
        the data that was staged; one that it has not seen never happens.
-       Faults decided while the AHB-Lite side is in reset write no syndrome.
+       The overflow flag is cleared.
+       Faults decided while the AHB-Lite side is in reset write no syndrome,
+       and one that reaches the FIFO in the two ``clk`` cycles after
+       ``hresetn`` falls is lost with the rest.
    * - both low
      - everything is cleared
 

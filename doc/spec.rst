@@ -399,6 +399,134 @@ count at 1.
 Checks that were marked before the clear still fault with cause 5 and do not
 count, and checks admitted after the clear are decided by their regions.
 
+ECO 1: syndrome reserve (revision 2)
+------------------------------------
+
+In the final revision a quarantined stream that issues a transaction every
+cycle fills the syndrome FIFO with cause-5 syndromes in a few cycles, and
+any stream's WLAST mismatches (cause 6) can do the same.
+Until software pops, every other stream's counted faults are then dropped.
+ECO 1 keeps the last four entries for counted faults, as the interface
+states ("Syndrome reserve (ECO 1)"), and sets the revision field of ID
+to 2.
+It is a late change on the signed-off layout of the final revision, which
+keeps its outline, pins, macros, grid, placement and clock tree.
+The base revision stays as it is.
+
+The RTL change is a patch (``eco/eco1.patch``) that ``make eco1-copy``
+applies to a copy of the sources in ``build/eco1/src``, so that the final
+revision still rebuilds from ``rtl/`` exactly.
+In ``acu_syndrome`` the write port's terms become:
+
+.. code-block:: verilog
+
+   quarantine_fault = fault_valid & (cause == 5)
+   counted_fault    = fault_valid & ~quarantine_fault
+   take_mismatch    = mismatch_valid & ~counted_fault
+   mismatch_ready   = ~counted_fault
+   syndrome         = take_mismatch ? mismatch_syndrome : fault_syndrome
+   store = ahb_up & (counted_fault ? ~full : write_request & ~(used >= 4))
+   drop  = ahb_up & (counted_fault ? full : take_mismatch & (used >= 4))
+
+``used`` is the write side's count (write pointer minus the synchronized
+read pointer, 0 to 8), so ``used >= 4`` is ``used[3] | used[2]``.
+The cause comes from the E4 decision register and the count from the
+pointer flops, and the ECO adds no flop, no crossing and no path from
+``hclk``.
+
+Gates
+~~~~~
+
+``flow/scripts/eco1.tcl`` makes the change on the final revision's routed
+database.
+The gates were derived by hand from the patched RTL and the synthesized
+netlist, in which the write side already has ``~full``, the binary pointer
+bits ``w[2]``, ``w[1]``, ``~r[2]`` and ``~r[1]``, and the inverted Gray
+bits ``~write_gray[0]`` and ``~read_gray_clk[0]``.
+The script finds each of these nets by the cell that drives it, checks the
+cell and its connections, and stops on any difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new cell
+     - cell
+     - function
+   * - ``eco1_quarantine_n``
+     - nand3b
+     - ``~(cause == 5)``
+   * - ``eco1_counted``
+     - and2
+     - ``fault_valid & ~(cause == 5)``
+   * - ``eco1_select_fault``
+     - nand2b, drive 2
+     - ``~(mismatch_valid & ~counted)``, the syndrome select
+   * - ``eco1_write_0``, ``eco1_read_0``
+     - xnor2, xor2
+     - ``w[0]`` and ``r[0]`` from the Gray bits
+   * - ``eco1_less_0``, ``eco1_borrow_generate``, ``eco1_borrow_propagate``,
+       ``eco1_borrow_2``
+     - nor2b, nor2, nand2, a21o
+     - borrow into bit 2 of ``w - r``
+   * - ``eco1_differ_2``, ``eco1_used_2``
+     - xnor2, xor2
+     - ``used[2] = w[2] ^ r[2] ^ borrow``
+   * - ``eco1_reserve_open``
+     - nand2b
+     - ``~(~counted & used[2])``
+   * - ``eco1_store_room``
+     - and2
+     - ``~full & reserve_open``, in place of ``~full`` in the store and drop
+       terms
+   * - ``eco1_no_drop``
+     - nor2
+     - ``~counted & ~mismatch_valid``, in place of ``~write_request`` in the
+       drop term
+
+Existing cells keep their places and change only connections.
+The inverter that drove ``mismatch_ready`` from the select tree now inverts
+``counted``.
+The new cells take ``counted`` itself rather than ``mismatch_ready``, whose
+net runs to the W buffer 100 um away and so stays as it was routed.
+The select tree keeps its buffers, and its seven root pins move from
+``fault_valid`` to ``eco1_select_fault``, while ``fault_valid`` keeps the
+request term and one scan input.
+In the drop term (an o21ai) the two OR inputs become ``eco1_no_drop`` and
+``eco1_store_room``, which gives ``drop = counted ? full : mismatch_valid &
+(full | used[2])`` while ``ahb_up`` is high.
+For the revision field, the ID term moves from read-data bit 4 to bit 5:
+the a21oi that ORs the ID term into bit 4 and the nand2 of bit 5 swap their
+syndrome address inputs and their outputs, so no cell is added.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed database has no free site, since every gap holds a filler.
+Each new cell goes to the median of its nets' bounding-box edges, which adds
+the least wire, and takes the nearest stretch of filler sites there that
+lies at least two sites (0.96 um) from every other net's Metal2 wire, Via1
+and Via2 (``eco1_free_sites.py``).
+A new cell placed under or beside such a shape makes the detailed router
+move that net to reach the cell's pins: the first ECO run, which placed on
+any filler, moved 15 nets that the ECO did not touch, a clock net among
+them.
+Only the fillers under a new cell are removed, and the gaps left beside it
+are filled again with the kit's fillers after routing.
+The wires of the touched nets are removed, and the global and detailed
+routers route them incrementally.
+After routing, ``eco1_rerouted.py`` compares every net's wiring with the
+final revision's.
+If a net that the ECO did not touch has changed, the places of the change
+are excluded and the stage starts again from the final database, up to four
+rounds.
+No legalization runs, so no existing cell can move.
+No repair is planned either: the longest new path, from the cause bits
+through ``eco1_counted``, the inverter and ``eco1_select_fault`` into the
+select tree, is about 2.6 ns at the slow corner, and the entries it reaches
+are clocked every 7.3 ns.
+The stage then writes ``5_route.odb``, and the flow's own finishing steps
+write the final database, netlist and GDS as for the other revisions.
+
 Clocks
 ------
 
@@ -1408,6 +1536,34 @@ revisions.
        and that nothing is quarantined.
    * - ``random``, seeds 1 and 2
      - random traffic, contexts and regions, and rewrites under the lock
+
+ECO 1 has its own bench, the patched copy, in which every run above follows
+the reserve rules of revision 2, and two more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``flood``
+     - a quarantined stream issuing a read or write every cycle for 1,500
+       cycles, its own early- and late-WLAST writes among them, while another
+       stream makes counted faults and mismatched writes, a permitted stream
+       makes mismatched writes, and software pops every 40 to 80 cycles.
+       Every stored and refused syndrome against the reserve rules, every
+       counted fault stored, the overflow flag in each pop window, the write
+       behind a mismatched one moving on within 4 cycles of its quiet
+       timing plus one for each counted fault meanwhile, and no gap of over
+       64 cycles in W. E1 to E3. It must fail on the final revision, and it
+       needs quarantine, so it does not run on the base.
+   * - ``id``
+     - ID after reset against ``+revision=N`` (E4). Any run checks it when
+       given ``+revision``, and ECO 1's ``flood`` run has ``+revision=2``,
+       since sign-off takes at most 12 runs.
+
+``tests/eco1/run_frozen.sh`` runs the patched bench on the frozen RTL: the
+ID read on the base and the final revision, and ``flood`` on the final
+revision, where it must fail.
 
 Resets
 ~~~~~~

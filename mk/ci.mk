@@ -7,7 +7,8 @@ CI_DIR := build/ci
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-base bench-final xcheck-base xcheck-final flow-base placed-base early-base floorplan-base
+CI_STEPS := bench-base bench-final bench-eco1 frozen-eco1 xcheck-base xcheck-final xcheck-eco1 flow-base placed-base \
+	early-base floorplan-base
 
 # $(1) step, $(2) command
 define ci_step
@@ -21,7 +22,7 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) check-placed
+.PHONY: ci ci-steps ci-eco1-copy $(addprefix ci-,$(CI_STEPS)) check-placed
 
 ci: $(addprefix ci-,$(CI_STEPS))
 
@@ -32,8 +33,19 @@ ci-steps:
 ci-bench-base ci-bench-final: ci-bench-%:
 	$(call ci_step,bench-$*,$(CI_SIGNOFF) -D variant=$* --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/$*-bench)
 
+# ECO 1's bench on a fresh patched copy, and its flood and ID tests on the
+# frozen RTL of both revisions
+ci-eco1-copy:
+	$(MAKE) --no-print-directory eco1-copy > /dev/null
+
+ci-bench-eco1: ci-eco1-copy
+	$(call ci_step,bench-eco1,signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/eco1-bench)
+
+ci-frozen-eco1: ci-eco1-copy
+	$(call ci_step,frozen-eco1,tests/eco1/run_frozen.sh)
+
 # Four-state check of the control outputs after reset
-ci-xcheck-base ci-xcheck-final: ci-xcheck-%:
+ci-xcheck-base ci-xcheck-final ci-xcheck-eco1: ci-xcheck-%: ci-eco1-copy
 	$(call ci_step,xcheck-$*,tests/xcheck/run.sh $*)
 
 # Physical flow through global placement

@@ -17,8 +17,9 @@ reason = "ECO 1 changes the syndrome unit's logic and the ID read data on the ro
 
 # Targets from the gate list of flow/scripts/eco1.tcl: 14 new cells (2 for
 # the fault kind, 1 for the select, 8 for the write side's used[2], 3 for
-# store and drop; the ID bits only rewire 2 cells) and the 34 nets that it
-# creates or reconnects. No repair was planned.
+# store and drop; the ID bits only rewire 2 cells) and the 33 nets that it
+# creates or reconnects. No repair is planned. The first gate list fed the
+# select, reserve and drop cells from mismatch_ready and touched 34 nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -29,4 +30,4 @@ max = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 33

@@ -7,10 +7,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco1_start.odb 5_eco1_start.sdc
 set_propagated_clock [all_clocks]
 
-global db block touched fillers site_width removed_fillers select_muxes select_fault
+global db block touched rewired new_cells fillers stretches site_width removed_fillers select_muxes select_fault
 set db [ord::get_db]
 set block [ord::get_db_block]
 set touched {}
+set rewired {}
+set new_cells {}
 
 # Lookups
 # Every object is found by the name that synthesis gave it and checked
@@ -46,6 +48,7 @@ proc eco_touch {net} {
 }
 
 proc eco_reconnect {inst pin net} {
+  dict lappend ::rewired [$inst getName] $pin
   set iterm [$inst findITerm $pin]
   eco_touch [$iterm getNet]
   $iterm disconnect
@@ -90,61 +93,66 @@ foreach {bit mux} {2 _0635_ 1 _0636_ 0 _0637_} {
 }
 
 # Placement on free sites
-# Fillers are gathered by row. A new cell takes the nearest run of abutting
-# fillers that is wide enough, those fillers are removed, and the rest of
-# the run is filled again after routing.
+# A new cell takes the nearest stretch of filler sites that is wide enough
+# and lies two sites from every other net's Metal2 and via
+# (eco1_free_sites.py), because the router moves a net whose wire lies over
+# or beside a new cell's pins. The fillers under the cell are removed, and
+# the rest is filled again after routing.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fillers {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0} continue
   lassign [$inst getLocation] x y
   dict lappend fillers $y [list $x [[$inst getMaster] getWidth] $inst]
 }
-foreach y [dict keys $fillers] {
-  dict set fillers $y [lsort -integer -index 0 [dict get $fillers $y]]
-}
-set removed_fillers 0
 
-proc eco_place {inst} {
-  # Target: the centre of the existing cells on the new cell's nets
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
-      lassign [$neighbour getLocation] x y
-      lappend xs $x
-      lappend ys $y
+# Boxes where an earlier round made the router move another net
+set excluded {}
+if {[file exists $::env(ACU_ECO1_EXCLUDED)]} {
+  set stream [open $::env(ACU_ECO1_EXCLUDED)]
+  while {[gets $stream line] >= 0} {
+    lappend excluded $line
+  }
+  close $stream
+}
+
+set stretches {}
+set stream [open $::env(ACU_ECO1_FREE_SITES)]
+while {[gets $stream line] >= 0} {
+  lassign $line y x0 x1
+  set inside 0
+  foreach box $excluded {
+    lassign $box left bottom right top
+    if {$x0 < $right && $x1 > $left && $y < $top && $y + $row_height > $bottom} {
+      set inside 1
+      break
     }
   }
-  set target_x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set target_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  if {!$inside} {
+    dict lappend stretches $y [list $x0 $x1]
+  }
+}
+close $stream
+set removed_fillers 0
+
+proc eco_place {inst target_x target_y} {
   set width [[$inst getMaster] getWidth]
 
-  # Nearest run of fillers that holds the cell
+  # Nearest stretch that holds the cell
   set best {}
-  dict for {y row} $::fillers {
+  dict for {y row} $::stretches {
     set distance_y [expr {abs($y - $target_y)}]
     if {$best ne "" && $distance_y >= [lindex $best 0]} continue
-    set start -1
-    set end -1
-    foreach filler [concat $row [list {-1 0 {}}]] {
-      lassign $filler x filler_width
-      if {$x != $end} {
-        if {$end - $start >= $width} {
-          set place_x [expr {min(max($target_x, $start), $end - $width)}]
-          set place_x [expr {$start + ($place_x - $start) / $::site_width * $::site_width}]
-          set distance [expr {abs($place_x - $target_x) + $distance_y}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $place_x $y]
-          }
-        }
-        set start $x
+    foreach stretch $row {
+      lassign $stretch start end
+      if {$end - $start < $width} continue
+      set place_x [expr {min(max($target_x, $start), $end - $width)}]
+      set place_x [expr {$start + ($place_x - $start) / $::site_width * $::site_width}]
+      set distance [expr {abs($place_x - $target_x) + $distance_y}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $place_x $y]
       }
-      set end [expr {$x + $filler_width}]
     }
   }
   if {$best eq ""} {
@@ -152,9 +160,9 @@ proc eco_place {inst} {
   }
   lassign $best distance place_x place_y
 
-  # Fillers under the cell
+  # Fillers under the cell, and the stretch split around it
   set kept {}
-  set orient R0
+  set orient ""
   foreach filler [dict get $::fillers $place_y] {
     lassign $filler x filler_width filler_inst
     if {$x < $place_x + $width && $x + $filler_width > $place_x} {
@@ -166,15 +174,30 @@ proc eco_place {inst} {
     }
   }
   dict set ::fillers $place_y $kept
+  set split {}
+  foreach stretch [dict get $::stretches $place_y] {
+    lassign $stretch start end
+    if {$start <= $place_x && $end >= $place_x + $width} {
+      if {$place_x > $start} {
+        lappend split [list $start $place_x]
+      }
+      if {$end > $place_x + $width} {
+        lappend split [list [expr {$place_x + $width}] $end]
+      }
+    } else {
+      lappend split $stretch
+    }
+  }
+  dict set ::stretches $place_y $split
   $inst setOrient $orient
   $inst setLocation $place_x $place_y
   $inst setPlacementStatus PLACED
-  utl::info FLW 976 [format "ECO 1: %s (%s) at (%.2f, %.2f) um, %.1f um from its nets' centre" \
+  utl::info FLW 976 [format "ECO 1: %s (%s) at (%.2f, %.2f) um, %.1f um from its target" \
     [$inst getName] [[$inst getMaster] getName] [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}] \
     [expr {$distance / 1000.0}]]
 }
 
-proc eco_cell {name master connections {place 1}} {
+proc eco_cell {name master connections} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] u_syndrome/eco1_$name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
@@ -187,9 +210,7 @@ proc eco_cell {name master connections {place 1}} {
     }
   }
   eco_touch $output
-  if {$place} {
-    eco_place $inst
-  }
+  lappend ::new_cells $inst
   return $output
 }
 
@@ -203,13 +224,12 @@ set counted [eco_cell counted sg13g2_and2_1 [list A $fault_valid B $quarantine_n
 
 # mismatch_ready = ~counted, from the inverter that drove it before
 eco_reconnect $ready_inverter A $counted
-set counted_n $mismatch_ready
 
 # Syndrome select
 # select_fault = ~take_mismatch = ~(mismatch_valid & ~counted). It drives
 # the select buffers and muxes that fault_valid drove, and fault_valid
 # keeps its other loads (the request term and a scan input).
-set select_fault [eco_cell select_fault sg13g2_nand2_2 [list A $mismatch_valid B $counted_n] 0]
+set select_fault [eco_cell select_fault sg13g2_nand2b_2 [list A_N $counted B $mismatch_valid]]
 
 set select_muxes {}
 foreach inst [$block getInsts] {
@@ -254,7 +274,6 @@ proc eco_move_select {net} {
 }
 set moved [eco_move_select $fault_valid]
 utl::info FLW 978 "ECO 1: $moved select pins moved from fault_valid to select_fault"
-eco_place [$block findInst u_syndrome/eco1_select_fault]
 
 # Write side's count
 # used[2] = w[2] ^ r[2] ^ borrow from bits 1 and 0
@@ -271,11 +290,11 @@ set used_2 [eco_cell used_2 sg13g2_xor2_1 [list A $differ_2 B $borrow_2]]
 # store_room = ~full & ~(~counted & used[2]) replaces ~full in both terms,
 # and the drop term's request input becomes ~counted & ~mismatch_valid, so
 # drop = counted ? full : mismatch_valid & (full | used[2]).
-set reserve_open [eco_cell reserve_open sg13g2_nand2_1 [list A $counted_n B $used_2]]
+set reserve_open [eco_cell reserve_open sg13g2_nand2b_1 [list A_N $counted B $used_2]]
 set store_room [eco_cell store_room sg13g2_and2_1 [list A $full_n B $reserve_open]]
 eco_reconnect $store_nand A $store_room
 eco_reconnect $drop_cell A2 $store_room
-set no_drop [eco_cell no_drop sg13g2_nor2b_1 [list A $mismatch_valid B_N $counted_n]]
+set no_drop [eco_cell no_drop sg13g2_nor2_1 [list A $mismatch_valid B $counted]]
 eco_reconnect $drop_cell A1 $no_drop
 
 # ID read data
@@ -299,11 +318,73 @@ eco_reconnect $plain_cell B $head_4
 eco_reconnect $id_cell Y $bit_5_term
 eco_reconnect $plain_cell Y $bit_4_term
 
+# Places
+# Each new cell goes to the median of its nets' bounding-box edges, which
+# gives the least added wire length, found by a few rounds in which the new
+# cells count at their last place.
+proc eco_median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set targets {}
+for {set round 0} {$round < 6} {incr round} {
+  set next {}
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set net_xs {}
+      set net_ys {}
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $targets [$neighbour getName]]} {
+          lassign [dict get $targets [$neighbour getName]] x y
+        } elseif {[$neighbour getPlacementStatus] ne "NONE"} {
+          lassign [$neighbour getLocation] x y
+        } else {
+          continue
+        }
+        lappend net_xs $x
+        lappend net_ys $y
+      }
+      if {[llength $net_xs] == 0} continue
+      lappend xs [tcl::mathfunc::min {*}$net_xs] [tcl::mathfunc::max {*}$net_xs]
+      lappend ys [tcl::mathfunc::min {*}$net_ys] [tcl::mathfunc::max {*}$net_ys]
+    }
+    if {[llength $xs] == 0} continue
+    dict set next [$inst getName] [list [eco_median $xs] [eco_median $ys]]
+  }
+  set targets $next
+}
+foreach inst $new_cells {
+  eco_place $inst {*}[dict get $targets [$inst getName]]
+}
+
 # Supplies of the new cells
 global_connect
-utl::info FLW 979 "ECO 1: [llength [dict keys $touched]] nets touched, $removed_fillers fillers removed"
+utl::info FLW 979 "ECO 1: [llength [dict keys $touched]] nets touched, $removed_fillers fillers removed, [llength $excluded] boxes excluded"
 set stream [open $::env(REPORTS_DIR)/eco1_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+
+# Cell list for the run record and the picture
+set stream [open $::env(REPORTS_DIR)/eco1_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[string match u_syndrome/eco1_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $stream [format "new %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}
+dict for {name pins} $rewired {
+  if {![string match u_syndrome/eco1_* $name]} {
+    puts $stream "rewired $name [lsort -unique $pins]"
+  }
+}
 close $stream
 
 # Routing of the touched nets
@@ -322,6 +403,7 @@ filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_eco1_routed.def
 
 # Timing with sign-off's extraction
 source $::env(ACU_ROOT)/flow/scripts/extract_corners.tcl
