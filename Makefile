@@ -161,8 +161,8 @@ report-parasitics:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_parasitics.tcl ACU_REPORT_ODB=6_final.odb ACU_REPORT_SDC=6_final.sdc \
 		ACU_REPORT=$(BUILD_DIR)/reports/parasitics.txt ACU_REPORT_DIR=$(BUILD_DIR)/parasitics \
 		"ACU_REPORT_PINS=$(PARASITICS_PINS)" \
-		ACU_SIGNOFF_SPEF_SLOW=$(CURDIR)/build/so_$(REV)/parasitics/slow_1p08V_125C.spef \
-		ACU_SIGNOFF_SPEF_FAST=$(CURDIR)/build/so_$(REV)/parasitics/fast_1p32V_m40C.spef \
+		ACU_SIGNOFF_SPEF_SLOW=$(CURDIR)/build/so_$(BUILD_NAME)/parasitics/slow_1p08V_125C.spef \
+		ACU_SIGNOFF_SPEF_FAST=$(CURDIR)/build/so_$(BUILD_NAME)/parasitics/fast_1p32V_m40C.spef \
 		RUN_LOG_NAME_STEM=report_parasitics
 
 # Slew at every bank input at each corner, with sign-off's SPEF of that
@@ -178,7 +178,7 @@ comma := ,
 report-bank-pins:
 	$(foreach entry,$(BANK_PIN_CORNERS),$(ORFS) run CORNERS=$(call bank_field,1,$(entry)) LAYER_PARASITICS_FILE= \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/report_bank_pins.tcl \
-		ACU_SIGNOFF_SPEF=$(CURDIR)/build/so_$(REV)/parasitics/$(call bank_field,2,$(entry)).spef \
+		ACU_SIGNOFF_SPEF=$(CURDIR)/build/so_$(BUILD_NAME)/parasitics/$(call bank_field,2,$(entry)).spef \
 		ACU_REPORT=$(BUILD_DIR)/reports/bank_pins_$(call bank_field,1,$(entry)).txt \
 		RUN_LOG_NAME_STEM=bank_pins_$(call bank_field,1,$(entry)) &&) true
 	python3 $(FLOW_SCRIPTS)/bank_pin_table.py $(foreach entry,$(BANK_PIN_CORNERS),$(call bank_field,1,$(entry)),$(BUILD_DIR)/reports/bank_pins_$(call bank_field,1,$(entry)).txt,$(call BANK_LIB,48,$(call bank_field,3,$(entry))),$(call BANK_LIB,32,$(call bank_field,3,$(entry)))) \

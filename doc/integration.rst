@@ -336,12 +336,33 @@ Transactions admitted after it are decided by their regions.
 In the base revision QCLEAR answers ERROR, and the revision field of the ID
 register tells the two apart.
 
+**Reading the revision.**
+ID reads 0x4143_010A in the base revision, 0x4143_011A in the final one and
+0x4143_012A in the final revision with ECO 1 (ten region slots in each).
+Software must treat quarantine and QCLEAR as present when the revision field
+(bits 7 to 4) is 1 or more, not when it equals 1.
+
+**Syndromes with ECO 1.**
+With ECO 1 the last four of the eight syndrome entries are kept for counted
+faults (causes 1 to 4).
+A quarantined stream's syndromes (cause 5) and WLAST mismatches (cause 6)
+are stored only while fewer than four entries are used, so a flood of them
+can no longer hide another stream's faults.
+A refused cause-6 syndrome sets the overflow flag, and a refused cause-5
+one is discarded without it, since the stream was already reported by its
+counted faults.
+Software should therefore pop until STATUS shows no entry, and read a set
+overflow flag with four or more entries waiting as lost WLAST mismatch
+reports, or lost counted faults when eight were waiting.
+
 Hand-off views
 --------------
 
 ``make handoff REV=base`` (or ``REV=final``) writes the views of a revision
 from its final database, ``build/REV/results/6_final.odb`` and its GDS, into
 ``build/REV/handoff``.
+``make handoff REV=final BUILD_NAME=eco1`` writes those of ECO 1 into
+``build/eco1/handoff``.
 ``HANDOFF_DIR`` sends them to another folder, and ``HANDOFF_ODB`` and
 ``HANDOFF_GDS`` name another database.
 Views of an earlier run in the folder are deleted first.

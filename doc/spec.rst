@@ -520,10 +520,11 @@ If a net that the ECO did not touch has changed, the places of the change
 are excluded and the stage starts again from the final database, up to four
 rounds.
 No legalization runs, so no existing cell can move.
-No repair is planned either: the longest new path, from the cause bits
-through ``eco1_counted``, the inverter and ``eco1_select_fault`` into the
-select tree, is about 2.6 ns at the slow corner, and the entries it reaches
-are clocked every 7.3 ns.
+No repair is planned either, since the new logic is about six gates deep
+between registers.
+In the run of release 1.2 the worst path through a new cell, from the write
+pointer through ``used[2]`` and the store term to an entry's clock gate,
+kept 1.67 ns of setup slack at the slow corner in the flow's extraction.
 The stage then writes ``5_route.odb``, and the flow's own finishing steps
 write the final database, netlist and GDS as for the other revisions.
 

@@ -65,3 +65,12 @@ eco1-layout:
 		done; \
 		$(ORFS) do-finish do-gds && echo $$hash > $(RESULTS)/6_final.odb.hash; \
 	fi
+
+# Picture of the new and rewired cells on the routed ECO database
+.PHONY: eco1-picture
+eco1-picture:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco1_image.tcl ACU_IMAGE_ODB=$(RESULTS)/6_final.odb \
+		ACU_ECO1_CELLS=$(BUILD_DIR)/reports/eco1_cells.txt \
+		ACU_IMAGE_RECTS=$(BUILD_DIR)/reports/eco1_rects.txt RUN_LOG_NAME_STEM=eco1_image
+	klayout -zz -rd rects=$(BUILD_DIR)/reports/eco1_rects.txt \
+		-rd image=runs/eco1_cells.png -r $(FLOW_SCRIPTS)/placement_image.py

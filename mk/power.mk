@@ -4,7 +4,7 @@
 CLOCK_POWER_LIMIT_base = 12.7
 CLOCK_POWER_LIMIT_final = 12.8
 POWER_ODB ?= $(RESULTS)/6_final.odb
-POWER_TABLE ?= build/so_$(REV)/power/instances.tsv
+POWER_TABLE ?= build/so_$(BUILD_NAME)/power/instances.tsv
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_power.tcl
 
 .PHONY: report-clock-power test-report-clock-power estimate-clock-power
@@ -28,7 +28,7 @@ test-report-clock-power:
 
 # Estimate of a tree before routing, typical corner, placement parasitics,
 # with the activity of an earlier sign-off run
-ACTIVITY ?= build/so_$(REV)/activity/activity.tcl
+ACTIVITY ?= build/so_$(BUILD_NAME)/activity/activity.tcl
 estimate-clock-power:
 	$(POWER_RUN) CORNERS=typ LAYER_PARASITICS_FILE= ACU_POWER_ODB=$(abspath $(POWER_ODB)) \
 		ACU_ACTIVITY=$(abspath $(ACTIVITY)) ACU_POWER_REPORT=$(BUILD_DIR)/reports/clock_power_estimate.txt \

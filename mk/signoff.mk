@@ -89,8 +89,17 @@ endef
 signoff-compare:
 	$(call compare_revisions,base,final)
 
+# ECO 1's LEF abstract must equal the final revision's, since the chip sees
+# the same block
 signoff-compare-eco1:
 	$(call compare_revisions,final,eco1)
+	@if diff -u build/final/handoff/agnomen_acu.lef build/eco1/handoff/agnomen_acu.lef \
+		> $(SIGNOFF_LOG)/compare-lef.log 2>&1; then \
+		echo "own check lef-final-eco1: PASS" | tee $(SIGNOFF_LOG)/compare-lef-own.log; \
+	else \
+		echo "own check lef-final-eco1: FAIL, diff in $(SIGNOFF_LOG)/compare-lef.log" | tee $(SIGNOFF_LOG)/compare-lef-own.log; \
+		exit 1; \
+	fi
 
 # Testbench on the RTL of both revisions
 signoff-bench:
