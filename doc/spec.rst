@@ -16,6 +16,9 @@ slot banks and the context bank) in the base revision (see "Cell count").
 The final revision adds stream quarantine (define ``ACU_QUARANTINE``) and
 about 9% more cell area (13% more cells) in the same outline, pins, macro
 placement and power grid.
+ECO 1 (revision 2) is the final revision with a syndrome reserve, made as a
+gate-level change on its routed layout (see "ECO 1: syndrome reserve
+(revision 2)").
 
 What the ports and registers do is given in *Agnomen-ACU interface*.
 This page explains how the block does it, and why it is built this way.

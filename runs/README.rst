@@ -30,6 +30,29 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - ECO 1, X1 (failed)
+     - 8393ad4 and the first ECO 1 patch (RTL only)
+     - ECO on R10's final database, GDS, whole sign-off: FAIL, 48 nets
+       rerouted against the goal of 34, bench not yet patched
+     - +0.592 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - not run
+     - 0 (sign-off)
+     - 44,967 routed
+     - not measured
+     - eco1.rst
+   * - ECO 1, X2 to X6 (trials)
+     - 8393ad4 and eco/eco1.patch
+     - ECO layout only, in scratch folders; X5 and X6 moved no other net
+     - +0.425 (flow), +0.168 in X5
+     - 0.00
+     - +0.060 (flow)
+     - not run
+     - 0 (router)
+     - 44,967 routed
+     - not measured
+     - eco1.rst
    * - base, R10 (README figures)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS

@@ -31,3 +31,17 @@ max = 14
 [[goal]]
 figure = "nets_rerouted"
 max = 33
+
+# The reserve's own logic, each broken once in the patched copy; the bench
+# must fail on each (flood)
+[[fault]]
+patch = "tests/eco1/faults/cause5_holds_port.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco1/faults/cause5_sets_overflow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco1/faults/cause6_unreserved.patch"
+fails = "bench"
