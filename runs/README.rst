@@ -30,6 +30,40 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - base, R11 (README figures)
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS; stage hashes and figures of R10
+     - +0.441 (sign-off)
+     - 0.00
+     - +0.053 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 36,958 placed, 40,244 routed
+     - 49.03%
+     - closure.rst, route_base.png
+   * - final, R11 (README figures)
+     - 8393ad4
+     - GDS, whole sign-off: SIGNOFF PASS; stage hashes and figures of R10
+     - +0.593 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 41,702 placed, 44,953 routed
+     - 53.29%
+     - closure.rst, route_final.png
+   * - ECO 1, R11 (README figures)
+     - 8393ad4 and eco/eco1.patch
+     - ECO on R11's final database, GDS, whole sign-off: SIGNOFF PASS, no
+       cell moved, 33 nets rerouted
+     - +0.593 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - as the final revision
+     - 0 (sign-off)
+     - 44,967 routed
+     - as the final revision
+     - eco1.rst, eco1_cells.png
    * - ECO 1, X1 (failed)
      - 8393ad4 and the first ECO 1 patch (RTL only)
      - ECO on R10's final database, GDS, whole sign-off: FAIL, 48 nets
@@ -53,7 +87,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 44,967 routed
      - not measured
      - eco1.rst
-   * - base, R10 (README figures)
+   * - base, R10
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS
      - +0.441 (sign-off)
@@ -64,7 +98,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 36,958 placed, 40,244 routed
      - 49.03%
      - clock_tree.rst, route_base.png, congestion_base.png
-   * - final, R10 (README figures)
+   * - final, R10
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS
      - +0.593 (sign-off)

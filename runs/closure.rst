@@ -435,3 +435,16 @@ routed ECO stage now also runs when hold at the fast corner is under
 figures. And the clock report counts a net's fanout without antenna diodes,
 as sign-off does, since the diodes that antenna repair puts on clock nets
 had made it list nets of up to 14 loads that sign-off passes.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no stage of the base or the final revision. Run R11
+rebuilt both from an empty folder with the stage hashes of run R10, and
+ECO 1 was then made on the rebuilt final database by its own stage
+(``make eco1``, run record "ECO 1 on the final revision", runs/eco1.rst).
+Its one closure lesson is the placement of new cells in a routed design:
+cells put on the nearest fillers made the detailed router move 15 nets
+that the ECO did not touch, and cells kept two sites from every other net's
+Metal2 and vias moved none, with the final revision's setup and hold
+unchanged.

@@ -42,7 +42,7 @@ eco1-copy``).
 Run of release 1.2
 ------------------
 
-The stage's own lines, from the run at ebad4fc
+The stage's own lines, from run R11 at a8e174c
 (``build/eco1/logs/5_6_eco1_round1.log``):
 
 .. code-block:: text
@@ -102,7 +102,58 @@ The picture (``make eco1-picture REV=final BUILD_NAME=eco1``) shows the new
 cells as red squares and the rewired cells as blue ones, over the syndrome
 unit and the AHB-Lite slave in pink, on the routed final revision.
 
-FIGURES_TABLE
+Before and after
+----------------
+
+Sign-off of run R11 on the final revision and on ECO 1, built from the
+same rebuilt final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final
+     - ECO 1
+   * - setup WNS, func, slow / typ / fast (ns)
+     - +0.593 / +1.867 / +2.548
+     - +0.593 / +1.867 / +2.548
+   * - hold WNS, func, slow / typ / fast (ns)
+     - +0.167 / +0.111 / +0.060
+     - +0.167 / +0.111 / +0.060
+   * - setup WNS, shift, slow (ns)
+     - +4.351
+     - +4.344
+   * - routed cells
+     - 44,953
+     - 44,967
+   * - wire length (um)
+     - 2,801,616
+     - 2,803,793
+   * - clock skew, port skew (ns); clock-pin slew, typical (ps)
+     - 0.714, 0.349; 129
+     - 0.714, 0.350; 129
+   * - clock tree power (mW)
+     - 6.49
+     - 6.49
+   * - power on the workload (mW)
+     - 50.64
+     - 51.18
+   * - static IR drop
+     - 0.094%
+     - 0.095%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - line and branch coverage, mutants
+     - 100%, 98.6%, 93%
+     - 100%, 98.6%, 93%, 3 of 3 planted faults
+
+Setup at the slow corner is 0.3 ps lower on ECO 1 (+0.59289 against
++0.59319 ns), well within the 0.02 ns that its target allows, and hold at
+the fast corner is the same to the picosecond.
+The power differs with the workload run rather than with the 14 cells, which
+draw 2 nW: the patched bench draws its random data in another order, so
+registers and logic toggle differently in the same 5,654 cycles.
 
 Failed runs and trials
 ----------------------
@@ -205,5 +256,5 @@ configuration (``tests/eco1/faults``), and the bench fails on each:
    * - a cause-6 syndrome may take the last four entries
      - ``syndrome_reserve`` in ``flood`` and both ``random`` runs
 
-The faults were added after run R11 and first ran in the release run.
+The faults ran in run R11 and in the release run.
 No run sweeps an overflow clear against a drop in the crossing.

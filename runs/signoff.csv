@@ -17,6 +17,24 @@ agnomen_acu-base,setup_slack_ns,0.440601
 agnomen_acu-base,synth_cells,32305
 agnomen_acu-base,timed_endpoints,37163
 agnomen_acu-base,wire_length_um,2.60388e+06
+agnomen_acu-eco1,bench_check_latency_max,6
+agnomen_acu-eco1,bench_checks_per_kcycle,1000
+agnomen_acu-eco1,bench_cycles,5654
+agnomen_acu-eco1,bench_r_beats_per_kcycle,1000
+agnomen_acu-eco1,bench_w_beats_per_kcycle,1000
+agnomen_acu-eco1,cell_area_um2,881646
+agnomen_acu-eco1,core_area_um2,2.2521e+06
+agnomen_acu-eco1,die_area_um2,2.30518e+06
+agnomen_acu-eco1,excepted_endpoints,4328
+agnomen_acu-eco1,exceptions,22
+agnomen_acu-eco1,hold_slack_ns,0.06017
+agnomen_acu-eco1,max_delays_ns,67.3
+agnomen_acu-eco1,period_ns,7.3
+agnomen_acu-eco1,power_mw,51.1759
+agnomen_acu-eco1,setup_slack_ns,0.592893
+agnomen_acu-eco1,synth_cells,36873
+agnomen_acu-eco1,timed_endpoints,40409
+agnomen_acu-eco1,wire_length_um,2.80379e+06
 agnomen_acu-final,bench_check_latency_max,6
 agnomen_acu-final,bench_checks_per_kcycle,1000
 agnomen_acu-final,bench_cycles,5654

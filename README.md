@@ -10,7 +10,9 @@ Contexts are written over an AHB-Lite port on its own clock.
 The block is flat (`agnomen_acu`) in IHP SG13G2 at 137 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, in two revisions that
 share outline, pins, macros and grid: `base`, and `final` with stream
-quarantine (define `ACU_QUARANTINE`).
+quarantine (define `ACU_QUARANTINE`). ECO 1 (revision 2) is the final
+revision with a syndrome reserve, made by a script on the final revision's
+routed database (eco/, flow/scripts/eco1.tcl).
 
 <img src="runs/route_base.png" alt="Routed base revision" width="360">
 
@@ -19,34 +21,39 @@ five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit.
 
-**Status: both revisions signed off. Release 1.1 is commit 3c27c63.**
-One `make signoff` from an empty build folder at 0b78449 (run R10) rebuilt
-both revisions to GDS with hand-off views, recorded sign-off's figures
-(runs/signoff.csv) and gave SIGNOFF PASS for `-D variant=base` and
-`-D variant=final` (28 checks each), with every own check passing and the
-revision compare identical. At the release commit 3c27c63, which adds only
-the record and documents, `make signoff SIGNOFF_RELEASE=1` found every
-layout stage's inputs unchanged by hash and gave SIGNOFF PASS for both
-revisions with the release bars (29 checks each, figures compared with the
-record), and every own check passed again. Release 1.0 is commit f451a0a
-(run R7), the previous release. Nothing stands in signoff/pending. RTL is
-frozen at 8393ad4, and the outline with it.
+**Status: base, final and ECO 1 signed off in run R11; this commit is the candidate for release 1.2.**
+One `make signoff` from an empty build folder at a8e174c (run R11), in a
+checkout with the specification's locked limits beside it, rebuilt both
+revisions to GDS, built ECO 1 on the rebuilt final database, wrote the
+hand-off views of all three, recorded sign-off's figures (runs/signoff.csv)
+and gave SIGNOFF PASS for `-D variant=base`, `-D variant=final` and
+signoff/agnomen_acu_eco1.toml (29, 29 and 31 checks, the lock compared),
+with every own check passing, the revision compares identical and ECO 1's
+LEF abstract equal to the final revision's. The release run with the
+release bars (`make signoff SIGNOFF_RELEASE=1`) is made at this commit,
+which adds only the record and documents to a8e174c. Release 1.1 (3c27c63,
+run R10) and release 1.0 (f451a0a, run R7) are the previous releases.
+Nothing stands in signoff/pending. RTL is frozen at 8393ad4, and ECO 1's
+change is the patch eco/eco1.patch.
 
-Release 1.1 replaces the clock network: the project's own tree
-(flow/scripts/clock_tree.tcl, specification "Clock tree") in place of the
-flow's tree builder, with the clock gates at their registers, a trunk from
-each clock pin to its registers' centre and buffers sized by load and level.
+Release 1.2 adds ECO 1 and changes nothing in the base and final revisions,
+which make rebuilds with the stage hashes of run R10. ECO 1 keeps the last
+four of the eight syndrome entries for counted faults, so that a quarantined
+stream or a stream's WLAST mismatches can no longer crowd out other streams'
+faults, and its ID register reads revision 2 (interface specification,
+"Syndrome reserve (ECO 1)").
 
 ## Targets and results
 
-Every figure below comes from run R10 (commit 0b78449) unless the last
-column says otherwise. Sign-off times the layout flat with its own
+Every figure below comes from run R11 (commit a8e174c), which rebuilt both
+revisions with run R10's stage hashes and figures, unless the last column
+says otherwise. Sign-off times the layout flat with its own
 extraction, 5% derates, and capacitance scaled by 1.12 at the slow and 0.88
 at the fast corner. Cell counts leave out the 11 macros and the fillers.
 
 | target | specification | base | final | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks with the release bars | PASS, 29 checks with the release bars | `make signoff SIGNOFF_RELEASE=1` at 3c27c63 |
+| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks | PASS, 29 checks | `make signoff` (run R11) |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.441 / +1.881 / +2.568 ns | +0.593 / +1.867 / +2.548 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty | +0.104 / +0.091 / +0.053 ns | +0.167 / +0.111 / +0.060 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.901 / +5.306 / +6.095 ns | +4.351 / +5.480 / +6.078 ns | `signoff run` |
@@ -77,6 +84,39 @@ arrival with derates at the slow corner. Port skew is sign-off's: the largest
 distance of a register on a port path from the registers' mean arrival. The
 project's report gives the same measure at midpoints (0.271 and 0.329 ns)
 and the range of the port registers' arrivals (0.509 and 0.429 ns).
+
+### ECO 1 against the final revision
+
+ECO 1's targets are set against the final revision of release 1.1 at the
+same locked limits, and its own goals on the frozen figures were written
+from the gate list before its first run.
+
+| figure | target | final (R11) | ECO 1 (R11) | from |
+| --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS | PASS | `signoff run` |
+| setup WNS, func, slow | +0.593 ns or at most 0.02 ns less | +0.593 ns | +0.593 ns (0.3 ps less) | `signoff run` |
+| hold WNS, func, fast | +0.060 ns or at most 0.02 ns less | +0.060 ns | +0.060 ns | `signoff run` |
+| TNS, slew, capacitance, fanout | 0, limits met | met | met | `signoff run` |
+| cells moved | 0 | | 0 | sign-off `frozen` |
+| cells added | at most 14 (the gate list) | | 14 | sign-off `frozen` |
+| nets rerouted | at most 33 (the gate list) | | 33 | sign-off `frozen` |
+| clock tree, pins, pin order, outline | as in the final revision | | kept (`frozen`); outline, pins, macros and grid identical (`make compare-revisions`); LEF abstract identical | sign-off, own checks |
+| equivalence | with the resynthesized patched RTL | | passes | sign-off `equiv`, `rtl` |
+| bench, coverage, mutants | over their bars, faults in the changed logic caught | passes | passes; 100% lines, 98.6% branches, 93% mutants, 3 of 3 planted faults | `signoff run` |
+| flood test | fails on the final revision, passes on ECO 1 | fails (`flood_overflow`) | passes | `tests/eco1/run_frozen.sh`, sign-off `bench` |
+| ID | revision 0, 1, 2 | 0x4143011A | 0x4143012A | bench, `+revision` |
+| power on the workload | reported | 50.64 mW | 51.18 mW | `signoff run` |
+
+ECO 1's power comes from its own workload run, whose patched bench draws its
+random data in another order than the final revision's, so registers and
+logic toggle differently. The 14 new cells themselves draw 2 nW, all of it
+leakage. The run record is runs/eco1.rst, with the gate list, the tool's
+lines, the failed first run and the trials.
+
+<img src="runs/eco1_cells.png" alt="ECO 1 cells on the final revision" width="300">
+
+New cells of ECO 1 in red and rewired cells in blue, over the syndrome unit
+and the AHB-Lite slave (pink) of the routed final revision.
 
 ### Release 1.1 against release 1.0
 
@@ -125,13 +165,25 @@ Closed:
   (runs/closure.rst, runs/clock_tree.rst).
 - Release 1.1's clock network: clock tree power 6.5 mW in both revisions
   against 21.2 and 21.5 mW, every timing target of the release met.
-- Sign-off of both revisions from one `make signoff` build from an empty
-  folder (run R10), own checks included, and release 1.1 at 3c27c63 with the
-  release bars. Release 1.0 at f451a0a (run R7).
-- Hand-off views of both revisions built by `make handoff`, with Liberty
-  models for both modes at three corners, and a LEF abstract that obstructs
-  the whole die on Metal1 to TopMetal1 (doc/integration.rst).
-- CI on a fresh clone, with coverage and mutants.
+- ECO 1 (release 1.2): the patch in eco/ (RTL, bench, model), reviewed
+  twice (rows E1 to E14 of doc/design_review.rst), 14 hand-derived gates
+  inserted by flow/scripts/eco1.tcl on filler sites of the rebuilt final
+  database, with no existing cell moved and no other net rerouted, the flood
+  test failing on the final revision and passing on ECO 1, three planted
+  faults in the reserve logic caught by the bench, and its own sign-off
+  configuration with a `[frozen]` table and goals from the gate list
+  (runs/eco1.rst).
+- Sign-off of all three from one `make signoff` build from an empty folder
+  (run R11), own checks included. Release 1.1 at 3c27c63 (run R10), release
+  1.0 at f451a0a (run R7).
+- Hand-off views of all three built by `make handoff`, with Liberty models
+  for both modes at three corners, and a LEF abstract that obstructs the
+  whole die on Metal1 to TopMetal1, the same for the final revision and
+  ECO 1 (doc/integration.rst).
+- CI on a fresh clone, with coverage and mutants, ECO 1's bench on a fresh
+  patched copy, and the flood and ID tests on the frozen RTL.
+- The integration notes' model comparison no longer quotes tables that no
+  committed script made.
 
 Open:
 
@@ -148,12 +200,25 @@ Open:
   skew 0.30 and 0.35 ns, within the 0.5 ns that sign-off allows in a block
   with macros but a larger share of the port budgets. The clock-pin slew is
   125 and 129 ps of the 150 ps allowed at the typical corner.
-- Hold after routing still depends on the ECO stage: run R9 left the base at
-  +0.036 ns and the final revision at +0.021 ns, and the ECO's hold repair,
-  triggered under 0.05 ns, took the final revision of R10 from +0.017 ns
+- Hold after routing still depends on the late-fix stage: run R9 left the
+  base at +0.036 ns and the final revision at +0.021 ns, and its hold
+  repair, triggered under 0.05 ns, took the final revision from +0.017 ns
   (flow's reading) to +0.060 ns at sign-off.
-- The slew at the bank inputs per corner (`make report-bank-pins`) was not
-  measured again for R10. It needs a sign-off run's SPEF in build/so_REV.
+- The base revision has no syndrome reserve, so a run of WLAST mismatches
+  can still fill its FIFO and drop later counted faults until software pops
+  (review row E7); the final revision can be crowded out by cause-5 and
+  cause-6 syndromes the same way. ECO 1 is the fix, and the base layout was
+  not changed.
+- ECO 1 discards a refused cause-5 syndrome without any flag (review row
+  E13, as the ECO plan asks), and software written to test the revision
+  field for 1 would miss quarantine on ECO 1, which reads 2 (row E8). The
+  integration notes tell software to test for 1 or more.
+- No run sweeps an overflow clear against a drop in the crossing (row E11),
+  and no syndrome is aimed at the two cycles after `hresetn` falls (row
+  E12).
+- ECO 1's placement keeps new cells two sites from other nets' Metal2 and
+  vias and repeats when the router still moves another net; it needed one
+  round here, but nothing bounds the rounds that another change would need.
 - Placed cells are about 25% over the plan's first estimate, in the ordering
   tracker and the W holding buffer; the specification gives the corrected
   plan ("Cell count").
@@ -164,9 +229,12 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | bench, coverage, mutants and the four-state check of both revisions, the base flow through global placement with its checks, and early sign-off |
+| `make ci` | bench, coverage, mutants and the four-state check of both revisions and of ECO 1's patched copy, ECO 1's flood and ID tests on the frozen RTL, the base flow through global placement with its checks, and early sign-off |
 | `make final REV=base` | the layout of one revision to GDS in build/REV, stage by stage (synth, floorplan, gpl, place, cts, grt, route, eco, final), each skipped while its inputs are unchanged |
-| `make signoff` | both revisions rebuilt to GDS side by side, `signoff run --record` on each, and the project's own checks: four-state, scan shift, floorplan, clock tree, clock power, hand-off views and the revision compare; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
+| `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database, `signoff run --record` on all three, and the project's own checks: four-state, scan shift, floorplan, clock tree, clock power, hand-off views, the revision compares and ECO 1's LEF against the final revision's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
+| `make eco1` | ECO 1: the patched copy in build/eco1/src, its synthesis as the reference for equivalence, and flow/scripts/eco1.tcl on the final revision's routed database, then GDS (`REV=final BUILD_NAME=eco1` for the reports below) |
+| `tests/eco1/run_frozen.sh` | ECO 1's bench on the frozen RTL: the ID read on the base and the final revision, and the flood test, which must fail on the final revision |
+| `make eco1-picture REV=final BUILD_NAME=eco1` | the picture of ECO 1's cells into runs/ |
 | `make check-floorplan REV=base` | holds the placed design to the floorplan and scan targets |
 | `make report-place`, `make report-cts REV=base` | timing after placement or the clock tree, with the SRAM endpoints |
 | `make report-clock REV=base` | insertion delay, port-register skew, SRAM clock lead, fanout, slew and gated share |
@@ -189,7 +257,8 @@ Only SIGNOFF PASS signs the design off.
 | folder | contents |
 | --- | --- |
 | rtl/ | Verilog, one module per file |
-| tb/, tests/ | testbench, generated decision vectors, four-state check, scan shift simulation, tests of the own checks |
+| tb/, tests/ | testbench, generated decision vectors, four-state check, scan shift simulation, tests of the own checks, ECO 1's frozen-RTL script and planted faults |
+| eco/ | ECO 1's patch to the RTL, bench and model |
 | model/ | reference model, vector generator, Murphi models |
 | flow/ | ORFS configuration, constraints, Tcl hooks, west pin order |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
