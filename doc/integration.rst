@@ -462,25 +462,24 @@ The models of the two modes differ only at the reset inputs, where
 neither has an arc.
 
 **Status.**
-The current views of both revisions are those of release 1.1. Run R10, a
-``make signoff`` from an empty build folder at commit 0b78449, ran
-``make handoff`` on each revision's final database, and the release run at
-3c27c63, on the same databases, wrote them again, so both manifests name
-3c27c63, with databases of SHA-256 ddff4f7c (base) and 6f969b8f (final).
-The two sets of views are identical except for the date line of the SPEF
-files.
-Both abstracts passed the LEF check, and both west pin lists matched the
-committed order.
+The current views of all three are those of release 1.2. Run R11, a
+``make signoff`` from an empty build folder at commit a8e174c, ran
+``make handoff`` on each final database, and the release run at d43f60a, on
+the same databases, wrote them again, so the three manifests name d43f60a,
+with databases of SHA-256 da8ee194 (base), fed5e877 (final) and bdb77650
+(ECO 1).
+The base and final databases were rebuilt with release 1.1's stage hashes.
+All three abstracts passed the LEF check, ECO 1's LEF abstract is equal to
+the final revision's, and all three west pin lists matched the committed
+order.
 The views are those of a run that passed sign-off with the release bars, so
-they can be handed over.
-In the final netlist of run R7, ``scan_out[5]`` had a single driver, its
-port buffer, like every other scan output, and the scan shift simulation of
-run R10 passed on both netlists.
+they can be handed over, and the scan shift simulation passed on all three
+netlists.
 
-The final revision is the one to integrate once its quarantine feature has
-passed the customer's security review.
-Both revisions have the same outline, pins, macro placement and power grid,
-so the chip floorplan does not depend on the choice.
+The final revision with ECO 1 is the one to integrate once its quarantine
+feature has passed the customer's security review.
+All three have the same outline, pins, macro placement and power grid, so
+the chip floorplan does not depend on the choice.
 
 Timing model against sign-off
 -----------------------------

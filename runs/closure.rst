@@ -448,3 +448,50 @@ cells put on the nearest fillers made the detailed router move 15 nets
 that the ECO did not touch, and cells kept two sites from every other net's
 Metal2 and vias moved none, with the final revision's setup and hold
 unchanged.
+
+The slew at every bank input was measured on the release run of 1.2
+(``make report-bank-pins``, sign-off's SPEF of each corner against the
+banks' Liberty limits), which run R10 had not done. The smallest margin of
+each revision, worst first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - pin
+     - slew (ns)
+     - limit (ns)
+     - margin (ns)
+   * - base
+     - slow
+     - ``gen_slot_ram[3]`` A_WEN
+     - 0.540
+     - 0.595
+     - 0.055
+   * - base
+     - fast
+     - ``gen_slot_ram[3]`` A_WEN
+     - 0.189
+     - 0.380
+     - 0.191
+   * - final, ECO 1
+     - fast
+     - ``gen_slot_ram[9]`` A_DIN[43]
+     - 0.152
+     - 0.380
+     - 0.228
+   * - final, ECO 1
+     - slow
+     - ``gen_slot_ram[6]`` A_DIN[29]
+     - 0.330
+     - 0.595
+     - 0.266
+
+The base's A_WEN of ``gen_slot_ram[3]`` keeps 9% of its limit at the slow
+corner, under the flow's own slew margin of 10%. It is driven by an
+``sg13g2_buf_2`` that placement repair put about 540 um from the pin, not
+by a channel driver, and the pin's antenna diode sits at the far end of the
+same wire. Sign-off passes it, and the base layout is not changed in
+release 1.2. The final revision and ECO 1 read the same figures at every
+bank input.

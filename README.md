@@ -21,7 +21,7 @@ five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit.
 
-**Status: base, final and ECO 1 signed off in run R11; this commit is the candidate for release 1.2.**
+**Status: base, final and ECO 1 signed off. Release 1.2 is commit d43f60a.**
 One `make signoff` from an empty build folder at a8e174c (run R11), in a
 checkout with the specification's locked limits beside it, rebuilt both
 revisions to GDS, built ECO 1 on the rebuilt final database, wrote the
@@ -29,12 +29,14 @@ hand-off views of all three, recorded sign-off's figures (runs/signoff.csv)
 and gave SIGNOFF PASS for `-D variant=base`, `-D variant=final` and
 signoff/agnomen_acu_eco1.toml (29, 29 and 31 checks, the lock compared),
 with every own check passing, the revision compares identical and ECO 1's
-LEF abstract equal to the final revision's. The release run with the
-release bars (`make signoff SIGNOFF_RELEASE=1`) is made at this commit,
-which adds only the record and documents to a8e174c. Release 1.1 (3c27c63,
-run R10) and release 1.0 (f451a0a, run R7) are the previous releases.
-Nothing stands in signoff/pending. RTL is frozen at 8393ad4, and ECO 1's
-change is the patch eco/eco1.patch.
+LEF abstract equal to the final revision's. At the release commit d43f60a,
+which adds only the record and documents, `make signoff SIGNOFF_RELEASE=1`
+in the same checkout found every layout stage's inputs unchanged by hash and
+gave SIGNOFF PASS for all three with the release bars (30, 30 and 32
+checks, the lock and the record compared), and every own check passed
+again. Release 1.1 (3c27c63, run R10) and release 1.0 (f451a0a, run R7) are
+the previous releases. Nothing stands in signoff/pending. RTL is frozen at
+8393ad4, and ECO 1's change is the patch eco/eco1.patch.
 
 Release 1.2 adds ECO 1 and changes nothing in the base and final revisions,
 which make rebuilds with the stage hashes of run R10. ECO 1 keeps the last
@@ -53,7 +55,7 @@ at the fast corner. Cell counts leave out the 11 macros and the fillers.
 
 | target | specification | base | final | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks | PASS, 29 checks | `make signoff` (run R11) |
+| sign-off verdict | SIGNOFF PASS, same limits | PASS, 30 checks with the release bars | PASS, 30 checks with the release bars | `make signoff SIGNOFF_RELEASE=1` at d43f60a |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.441 / +1.881 / +2.568 ns | +0.593 / +1.867 / +2.548 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty | +0.104 / +0.091 / +0.053 ns | +0.167 / +0.111 / +0.060 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.901 / +5.306 / +6.095 ns | +4.351 / +5.480 / +6.078 ns | `signoff run` |
@@ -93,7 +95,7 @@ from the gate list before its first run.
 
 | figure | target | final (R11) | ECO 1 (R11) | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS | PASS | `signoff run` |
+| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS, 30 checks with the release bars | PASS, 32 checks with the release bars | `make signoff SIGNOFF_RELEASE=1` at d43f60a |
 | setup WNS, func, slow | +0.593 ns or at most 0.02 ns less | +0.593 ns | +0.593 ns (0.3 ps less) | `signoff run` |
 | hold WNS, func, fast | +0.060 ns or at most 0.02 ns less | +0.060 ns | +0.060 ns | `signoff run` |
 | TNS, slew, capacitance, fanout | 0, limits met | met | met | `signoff run` |
@@ -174,8 +176,9 @@ Closed:
   configuration with a `[frozen]` table and goals from the gate list
   (runs/eco1.rst).
 - Sign-off of all three from one `make signoff` build from an empty folder
-  (run R11), own checks included. Release 1.1 at 3c27c63 (run R10), release
-  1.0 at f451a0a (run R7).
+  (run R11), own checks included, and release 1.2 at d43f60a with the
+  release bars and the lock compared. Release 1.1 at 3c27c63 (run R10),
+  release 1.0 at f451a0a (run R7).
 - Hand-off views of all three built by `make handoff`, with Liberty models
   for both modes at three corners, and a LEF abstract that obstructs the
   whole die on Metal1 to TopMetal1, the same for the final revision and
@@ -204,6 +207,14 @@ Open:
   base at +0.036 ns and the final revision at +0.021 ns, and its hold
   repair, triggered under 0.05 ns, took the final revision from +0.017 ns
   (flow's reading) to +0.060 ns at sign-off.
+- The base's A_WEN input of `gen_slot_ram[3]` sees 0.540 ns of slew at the
+  slow corner against the bank's 0.595 ns limit, a margin of 0.055 ns (9%)
+  under the flow's own 10% slew margin. An
+  `sg13g2_buf_2` that placement repair put about 540 um from the pin drives
+  it, rather than a channel driver. Sign-off passes it, and the base layout
+  is not changed in this release. The final revision and ECO 1 keep at least
+  0.228 ns (fast) and 0.266 ns (slow) at every bank input (`make
+  report-bank-pins` on the release run's SPEF, runs/closure.rst).
 - The base revision has no syndrome reserve, so a run of WLAST mismatches
   can still fill its FIFO and drop later counted faults until software pops
   (review row E7); the final revision can be crowded out by cause-5 and
