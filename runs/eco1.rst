@@ -234,6 +234,31 @@ forbids.
 An earlier version of the test failed first on ``syndrome_reserve: cause 5
 syndrome stored with four or more entries ahead of it``.
 
+The stage's own checks on bad input
+-----------------------------------
+
+Each script that judges the ECO was run once on an input where it must
+fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - ``eco1_rerouted.py``
+     - trial X2's routed DEF
+     - ``35 nets changed, 1 of them not touched by the ECO: net6144``, exit
+       status 1, and two exclusion boxes written
+   * - ``tests/eco1/run_frozen.sh``
+     - ``RTL_DIR=build/eco1/src/rtl`` (ECO 1's RTL in place of the frozen
+       RTL)
+     - ``FAIL final +test=id +revision=1``, ``+test=flood passed on the
+       frozen final revision``, exit status 1
+   * - the LEF compare of ``make signoff``
+     - the final revision's abstract with one pin renamed
+     - ``diff`` reports the pin and exits with status 1
+
 Not checked
 -----------
 
