@@ -91,3 +91,61 @@ proc acu_upsize_violating_drivers {report} {
   return $resized
 }
 
+
+# Hold delay cells on functional setup paths under the target
+# Hold repair before routing judges hold on estimated parasitics, and can
+# leave a delay cell on a path that the routed, extracted database no longer
+# needs it for: the final revision's s_axi_awvalid input path carried a
+# sg13g2_dlygate4sd3_1 (0.66 ns at the slow corner) with 0.30 ns of hold
+# slack through it at the fast corner. Each delay cell on a functional path
+# under the setup target steps down the ladder while the worst hold slack
+# through its output, over every corner and mode, stays at or above the
+# floor; a step that goes under it is undone. Returns the cells changed.
+set ::acu_delay_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+
+proc acu_hold_slack_through {pin} {
+  set ends [find_timing_paths -through $pin -path_delay min]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc acu_trim_hold_cells {target floor} {
+  acu_functional_mode 1
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $target] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[lsearch -exact $::acu_delay_ladder [get_property $cell ref_name]] >= 0} {
+        dict set candidates [get_full_name $cell] [get_full_name $pin]
+      }
+    }
+  }
+  acu_functional_mode 0
+  set changed {}
+  dict for {cell pin} $candidates {
+    set master [get_property [get_cells $cell] ref_name]
+    set before [acu_hold_slack_through [get_pins $pin]]
+    set kept $master
+    foreach smaller [lrange $::acu_delay_ladder [expr {[lsearch -exact $::acu_delay_ladder $master] + 1}] end] {
+      replace_cell $cell $smaller
+      set slack [acu_hold_slack_through [get_pins $pin]]
+      if {$slack < $floor} {
+        replace_cell $cell $kept
+        break
+      }
+      set kept $smaller
+    }
+    set after [acu_hold_slack_through [get_pins $pin]]
+    utl::info FLW 967 [format "delay cell %s: %s to %s, hold slack through it %.3f to %.3f ns (floor %.3f)" \
+      $cell $master $kept $before $after $floor]
+    if {$kept ne $master} {
+      lappend changed $cell
+    }
+  }
+  return $changed
+}

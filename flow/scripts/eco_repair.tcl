@@ -1,6 +1,8 @@
 # Timing repair on the routed database
 # A late fix only: the earlier stages are meant to leave nothing here. It
-# sizes first and buffers only off the entry cycle, routes the changed nets
+# steps down hold delay cells that functional setup paths under the target
+# carry and hold no longer needs, sizes next and buffers only off the entry
+# cycle, routes the changed nets
 # incrementally with antenna repair, and fails when the result is worse
 # than what came in.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,6 +54,12 @@ for {set round 0} {$round < 3} {incr round} {
   utl::info FLW 966 "electrical round $round: $resized drivers sized up"
   if {$resized == 0} break
 }
+
+# Hold delay cells that functional setup paths under the target no longer
+# need at their size. The floor leaves 0.03 ns over the hold repair's own
+# margin below for the rerouted nets.
+set trimmed [acu_trim_hold_cells $::env(ACU_ECO_SETUP_TARGET) [expr {$::env(ACU_ECO_HOLD_MARGIN) + 0.05}]]
+utl::info FLW 968 "[llength $trimmed] hold delay cells stepped down"
 
 # Functional setup to its target by sizing alone, then every mode
 acu_functional_mode 1
