@@ -30,7 +30,56 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
-   * - base, R12 (README figures)
+   * - base, R13 (README figures)
+     - 8393ad4
+     - GDS with spares, whole sign-off from an empty folder at efaa5f3:
+       SIGNOFF PASS, own checks pass; layout the same as R12's (same DEF)
+     - +0.530 (sign-off)
+     - 0.00
+     - +0.069 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 36,958 placed, 40,265 routed, and 2,002 spares
+     - 49.03%, 50.65% with spares
+     - spares.rst, closure.rst, route_base.png, spares_base.png
+   * - final, R13 (README figures)
+     - 8393ad4
+     - GDS with spares, whole sign-off: SIGNOFF PASS, every release 1.3
+       target met; ECO stage stepped one hold delay cell down
+     - +0.487 routed, +0.620 after the ECO stage; +0.604 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 41,702 placed, 44,962 routed, and 2,002 spares
+     - 53.29%, 54.92% with spares
+     - spares.rst, closure.rst
+   * - ECO 1, R13 (README figures)
+     - 8393ad4 and eco/eco1.patch
+     - ECO on R13's final database (two rounds), GDS, whole sign-off:
+       SIGNOFF PASS, no cell moved, 14 added, 33 nets rerouted
+     - +0.604 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - as the final revision
+     - 0 (sign-off)
+     - 44,976 routed, and 2,002 spares
+     - as the final revision
+     - eco1.rst, eco2.rst
+   * - ECO 2, R13 (README figures)
+     - 8393ad4 and both patches
+     - metal-only ECO on R13's ECO 1 database, GDS, whole sign-off:
+       SIGNOFF PASS, no cell added, removed, moved or resized, 3 spares
+       taken, 13 nets rerouted, Metal5 and above unchanged
+     - +0.604 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - as the final revision
+     - 0 (sign-off)
+     - as ECO 1
+     - as the final revision
+     - eco2.rst, eco2_spares.png
+   * - base, R12 (first release 1.3 candidate)
      - 8393ad4
      - GDS with spares, whole sign-off from an empty folder: SIGNOFF PASS
      - +0.530 (sign-off)
@@ -41,7 +90,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 36,958 placed, 40,265 routed, and 2,002 spares
      - 49.03%, 50.65% with spares
      - spares.rst, closure.rst, route_base.png, spares_base.png
-   * - final, R12 (README figures)
+   * - final, R12 (first release 1.3 candidate)
      - 8393ad4
      - GDS with spares, whole sign-off: SIGNOFF PASS; setup 0.7 ps under
        the release target
@@ -53,7 +102,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 41,702 placed, 44,962 routed, and 2,002 spares
      - 53.29%, 54.92% with spares
      - spares.rst, closure.rst
-   * - ECO 1, R12 (README figures)
+   * - ECO 1, R12 (first release 1.3 candidate)
      - 8393ad4 and eco/eco1.patch
      - ECO on R12's final database (two rounds), GDS, whole sign-off:
        SIGNOFF PASS, no cell moved, 14 added, 33 nets rerouted
@@ -65,7 +114,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 44,976 routed, and 2,002 spares
      - as the final revision
      - eco1.rst, eco2.rst
-   * - ECO 2, R12 (README figures)
+   * - ECO 2, R12 (first release 1.3 candidate)
      - 8393ad4 and both patches
      - metal-only ECO on R12's ECO 1 database, GDS, whole sign-off:
        SIGNOFF PASS, no cell added, removed, moved or resized, 3 spares
@@ -136,6 +185,20 @@ Rows from S1 on have ten region slots, those before it twelve.
      - +0.049 (sign-off)
      - 0
      - not run
+     - not counted
+     - 53.29%
+     - spares.rst
+   * - final, ECO 1 and ECO 2, V5
+     - 8393ad4, both patches for the ECOs
+     - ECO stage only on R12's final routed database, with the hold delay
+       cell step: one cell stepped down; then GDS, ECO 1 and ECO 2 and the
+       whole sign-off of the three in the working build: SIGNOFF PASS, own
+       checks pass
+     - +0.620 after the ECO stage; +0.604 (sign-off, all three)
+     - 0.00
+     - +0.049 (sign-off, all three)
+     - 0
+     - 0 (sign-off)
      - not counted
      - 53.29%
      - spares.rst

@@ -506,9 +506,13 @@ The placement around the clusters cost the base's region read-back chain
 by sizing two of its cells once it was given a functional setup target
 (0.530 ns at sign-off).
 The final revision's worst path became an input path behind a hold delay
-cell, which sizing can't lift; it signs off 0.7 ps under the release
-target (0.542 against 0.543 ns), and a higher target made it worse (run
-V4).
+cell, which sizing can't lift; it signed off 0.7 ps under the release
+target in run R12 (0.542 against 0.543 ns), and a higher target made it
+worse (run V4).
+The stage now steps such a delay cell down to a smaller one where hold
+through it stays at 0.10 ns or more, which lifted that path by 0.40 ns and
+the revision to +0.604 ns (run V5, runs/spares.rst, "Hold cell on the
+input").
 The ECO stage now also holds every bank input to 90% of its slow-corner
 slew limit.
 
@@ -548,6 +552,9 @@ sign-off's SPEF of each corner), the smallest margin of each revision:
      - 0.356
      - 0.595
      - 0.239
+
+Run R13 reads the same smallest margins on all four (the base's layout is
+R12's, and the final revision's bank inputs did not change).
 
 The base's A_WEN of ``gen_slot_ram[3]``, at 9% in release 1.2, keeps 17%
 on the new placement, and the base's ECO stage found no bank input over

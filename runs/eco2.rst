@@ -98,6 +98,14 @@ rerouted.
      - 33
      - 13
 
+Run R13 rebuilt the final revision with the ECO stage's hold cell step
+(runs/spares.rst, "Hold cell on the input"), and ECO 1 and ECO 2 on it.
+ECO 2 took the same three spares at the same distances, touched the same
+13 nets, and changed the same number of shapes on each layer as in R12.
+Sign-off read +0.6038 / +1.8560 / +2.5402 ns of setup for both ECOs (the
+final revision +0.6036 ns at the slow corner), hold as in R12 within
+0.1 ps, 51.162 mW for both, and the same frozen and goal results.
+
 The worst setup and hold paths of ECO 2 are those of ECO 1, which do not
 pass through the changed logic. The two changed paths, timed with the
 flow's constraints and sign-off's SPEF of R12 (functional mode), before

@@ -6,7 +6,7 @@ change can be made in metal alone (specification, "Spare cells").
 The stage (``flow/scripts/spare_cells.tcl``) runs in the post-global-placement
 hook after the chains are stitched, and every later stage of the flow runs
 as before.
-This record covers the development runs V1 to V4 in the working build
+This record covers the development runs V1 to V5 in the working build
 folder, which decided the stage and the closure changes that came with it.
 The release figures are those of the clean run named in the README.
 
@@ -115,6 +115,66 @@ In V4 the stage aimed at 0.64 ns instead, sized twelve cells, and ended at
 worst and 0.02 ns worse, since sizing does not touch the hold cell and the
 extra sizes loaded its buffer tree.
 The target went back to 0.59 ns.
-Lifting this path needs a smaller hold cell on the input, found where hold
-leaves room at the fast corner, which is a change of the clock-tree and
-routing stages' hold repair, not made in this release.
+
+Hold cell on the input
+----------------------
+
+The hold repair after the clock tree put the delay cell on
+``s_axi_awvalid``, when it judged hold on placement parasitics.
+On R12's routed database, timed one corner at a time as sign-off times it
+(functional mode, sign-off's SPEF), the path no longer needs a cell of that
+size.
+The worst hold path through it at the fast corner reaches
+``u_slice_s_aw/filled[0]`` with 0.297 ns of slack, and each smaller delay
+cell in its place gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell on the input
+     - hold slack through it, fast (ns)
+     - setup slack through it, slow (ns)
+     - setup WNS of the revision, slow (ns)
+   * - ``sg13g2_dlygate4sd3_1`` (R12)
+     - 0.297
+     - 0.542
+     - 0.542
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.180
+     - 0.856
+     - 0.604
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.140
+     - 0.939
+     - 0.604
+   * - ``sg13g2_buf_1``
+     - 0.090
+     - 1.050
+     - 0.604
+
+The routed ECO stage now steps such cells down before it sizes anything
+(``acu_trim_hold_cells`` in ``flow/scripts/eco_figures.tcl``).
+It takes each delay cell on a functional setup path under the stage's target
+and replaces it with the next smaller delay cell as long as the worst hold
+slack through its output, over both corners and with the test controls
+free, stays at 0.10 ns or more.
+That floor is the stage's own hold margin (0.05 ns) plus 0.05 ns, so that
+the hold repair later in the same stage, which aims at 0.07 ns, does not
+put the delay back, and the rerouted nets have room.
+Run V5 ran the new stage on R12's final routed database::
+
+   [INFO FLW-0967] delay cell hold21619: sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1, hold slack through it 0.274 to 0.117 ns (floor 0.100)
+   [INFO FLW-0968] 1 hold delay cells stepped down
+   [INFO FLW-0964] after repair: setup WNS 0.589 ns (slow), 0.620 ns with the test controls low, hold WNS 0.051 ns, ...
+
+The stage's own extraction reads the hold slack through the cell about
+0.02 ns lower than sign-off's SPEF does (0.274 against 0.297 ns).
+
+Sign-off of V5's final revision reads +0.6036 ns of setup at the slow
+corner (from ``m_axi_awready`` into the downstream AW slice), against
++0.5423 ns in R12, and the same hold (+0.0494 ns) and power (50.63 mW).
+The base's stage finds no delay cell under its target and leaves a
+database identical to R12's (same DEF and netlist).
+ECO 1 and ECO 2 built on V5's final database passed their flows unchanged
+in method (two placement rounds for ECO 1, 13 nets for ECO 2).
+The release figures come from the clean run R13 (README).

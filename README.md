@@ -19,14 +19,15 @@ drop, made in metal alone from spare cells on ECO 1's routed database
 
 <img src="runs/route_base.png" alt="Routed base revision" width="360">
 
-The picture is the routed base revision of run R12: the ten slot banks in
+The picture is the routed base revision of run R12, whose layout R13
+rebuilt unchanged (the same DEF): the ten slot banks in
 five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit. runs/spares_base.png shows the spare clusters on the same
 layout.
 
-**Status: base, final, ECO 1 and ECO 2 signed off. Release 1.3 is commit 4fdfe7b.**
-One `make signoff` from an empty build folder at 6f152c5 (run R12), in a
+**Status: base, final, ECO 1 and ECO 2 signed off in run R13, the release 1.3 candidate, with every target of release 1.3 met.**
+One `make signoff` from an empty build folder at efaa5f3 (run R13), in a
 checkout with the specification's locked limits beside it, rebuilt both
 revisions to GDS with their spare cells, built ECO 1 on the rebuilt final
 database and ECO 2 on ECO 1's, wrote the hand-off views of all four,
@@ -35,12 +36,13 @@ recorded sign-off's figures (runs/signoff.csv) and gave SIGNOFF PASS for
 signoff/agnomen_acu_eco2.toml (29, 29, 31 and 31 checks, the lock compared), with
 every own check passing, the revision compares identical (base and final,
 final and each ECO, and release 1.2's base against the new base), and both
-ECOs' LEF abstracts equal to the final revision's. At the release commit
-4fdfe7b, which adds only the record and documents, `make signoff
-SIGNOFF_RELEASE=1` in the same checkout found every layout stage's inputs
-unchanged by hash and gave SIGNOFF PASS for all four with the release bars
-(30, 30, 32 and 32 checks, the lock and the record compared), and every own
-check passed again.
+ECOs' LEF abstracts equal to the final revision's. The release run with
+the release bars is made at the commit that adds this record.
+Run R12 at 6f152c5, the first candidate (commit 4fdfe7b, which passed the
+release bars), met every target but one: the final revision's setup at the
+slow corner was 0.7 ps under its target. The routed ECO stage now steps
+down a hold delay cell that a setup path no longer needs (run V5), which
+closed it, and R13 rebuilt all four with that stage.
 Release 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10) and 1.0 (f451a0a,
 run R7) are the previous releases. Nothing stands in signoff/pending. RTL
 is frozen at 8393ad4, and the ECOs' changes are the patches eco/eco1.patch
@@ -50,13 +52,11 @@ Release 1.3 puts 91 spare clusters (2,002 cells) into both revisions,
 rebuilds ECO 1 on the new final database, and adds ECO 2, made in metal
 alone from three spare cells: in revision 3 `irq` stays high after a drop
 until software clears the overflow flag (interface specification,
-"Interrupt after a drop (ECO 2)"). One target of the release is missed: the
-final revision's setup at the slow corner is 0.7 ps under its target (see
-"Open").
+"Interrupt after a drop (ECO 2)").
 
 ## Targets and results
 
-Every figure below comes from run R12 (commit 6f152c5) unless the last
+Every figure below comes from run R13 (commit efaa5f3) unless the last
 column says otherwise. Sign-off times the layout flat with its own
 extraction, 5% derates, and capacitance scaled by 1.12 at the slow and 0.88
 at the fast corner. Cell counts leave out the 11 macros and the fillers,
@@ -64,8 +64,8 @@ and count the 2,002 spare cells apart.
 
 | target | specification | base | final | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | `make signoff` (R12), `make signoff SIGNOFF_RELEASE=1` at 4fdfe7b |
-| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.530 / +1.920 / +2.588 ns | +0.542 / +1.793 / +2.482 ns | `signoff run` |
+| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks | PASS, 29 checks | `make signoff` (R13) |
+| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | `signoff run` |
 | hold WNS, shift, slow / typ / fast | at least 0 | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | `signoff run` |
@@ -102,10 +102,10 @@ the same locked limits, and ECO 2's against ECO 1's. The goals on the
 frozen figures were written from each gate list before the ECO's first run
 on the release 1.3 databases.
 
-| figure | target | final (R12) | ECO 1 (R12) | ECO 2 (R12) | from |
+| figure | target | final (R13) | ECO 1 (R13) | ECO 2 (R13) | from |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS, 30 with the release bars | PASS, 32 with the release bars | PASS, 32 with the release bars | `make signoff` (R12), `SIGNOFF_RELEASE=1` at 4fdfe7b |
-| setup WNS, func, slow | within 0.02 ns of the revision it starts from, or better | +0.5423 ns | +0.5425 ns (0.2 ps better) | +0.5425 ns (equal) | `signoff run` |
+| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks | `make signoff` (R13) |
+| setup WNS, func, slow | within 0.02 ns of the revision it starts from, or better | +0.6036 ns | +0.6038 ns (0.2 ps better) | +0.6038 ns (equal) | `signoff run` |
 | hold WNS, func, fast | the same | +0.049 ns | +0.049 ns (equal) | +0.049 ns (equal) | `signoff run` |
 | TNS, slew, capacitance, fanout, port budgets (`irq` 10 ns on `hclk`) | 0, limits met | met | met | met | `signoff run` |
 | cells moved, removed, resized | 0 | | 0 moved | 0, 0, 0 | sign-off `frozen` |
@@ -129,16 +129,16 @@ tool's lines and the failed runs.
 
 <img src="runs/eco2_spares.png" alt="ECO 2 spares on ECO 1" width="300">
 
-The spare clusters (teal) on ECO 2's routed database, and the three spares
+The spare clusters (teal) on ECO 2's routed database of run R13, and the three spares
 that ECO 2 took in red, two of them in the same cluster under the north
 edge beside the AHB-Lite slave. ECO 1's cells are shown in
 runs/eco1_cells.png.
 
 ### Release 1.3 against release 1.2
 
-| figure | target | base 1.2 (R11) | base 1.3 (R12) | final 1.2 (R11) | final 1.3 (R12) |
+| figure | target | base 1.2 (R11) | base 1.3 (R13) | final 1.2 (R11) | final 1.3 (R13) |
 | --- | --- | --- | --- | --- | --- |
-| setup WNS, slow | at least 1.2's less 0.05 ns: +0.391, +0.543 ns | +0.441 ns | +0.530 ns | +0.593 ns | +0.542 ns, missed by 0.7 ps |
+| setup WNS, slow | at least 1.2's less 0.05 ns: +0.391, +0.543 ns | +0.441 ns | +0.530 ns | +0.593 ns | +0.604 ns |
 | hold WNS, fast | at least +0.040 ns | +0.053 ns | +0.069 ns | +0.060 ns | +0.049 ns |
 | smallest bank input slew margin, slow / fast | at least 10% of the limit | 0.055 ns (9%) / 0.191 ns | 0.103 ns (17%) / 0.207 ns | 0.266 / 0.228 ns | 0.239 / 0.211 ns |
 | clock tree power | at most 5% over 1.2's: 6.84, 6.81 mW | 6.510 mW | 6.553 mW | 6.49 mW | 6.450 mW |
@@ -146,7 +146,7 @@ runs/eco1_cells.png.
 | utilization at first placement | as before | 49.03% | 49.03%, 50.65% with spares | 53.29% | 53.29%, 54.92% with spares |
 | sign-off clock skew, port skew | reported | 0.671, 0.299 ns | 0.730, 0.265 ns | 0.714, 0.349 ns | 0.783, 0.377 ns |
 | sign-off clock-pin slew, typical | reported, at most 150 ps | 125 ps | 133 ps | 129 ps | 127 ps |
-| outline, pins, macros, grid | identical to 1.2's base | | identical (`make signoff-compare-1.2`: 1.2's base built from d43f60a to global placement against R12's base) | | identical to the base |
+| outline, pins, macros, grid | identical to 1.2's base | | identical (`make signoff-compare-1.2`: 1.2's base built from d43f60a to global placement against R13's base) | | identical to the base |
 
 ### Release 1.1 against release 1.0
 
@@ -202,7 +202,7 @@ Closed:
   S1 to S4 of doc/design_review.rst, runs/spares.rst).
 - The base's A_WEN of `gen_slot_ram[3]`, 9% of its slew limit in release
   1.2, closed at its cause: the routed ECO stage sizes up the driver of any
-  bank input over 90% of the limit. In run R12 the pin reads 0.492 ns
+  bank input over 90% of the limit. In runs R12 and R13 the pin reads 0.492 ns
   (margin 17%) on the new placement, so the base's stage had nothing to
   size, and the final revision's stage sized up the driver of
   `gen_slot_ram[9]` A_WEN, which routing had left at the limit; every bank
@@ -223,9 +223,15 @@ Closed:
 - The ECO benches draw the same workload as the frozen bench, shown by a
   stimulus trace, and ECO 1's extra workload power is traced to its
   syndrome select.
+- The final revision's setup target of release 1.3 (+0.543 ns), missed by
+  0.7 ps in run R12, closed at its cause: the routed ECO stage steps a hold
+  delay cell on a setup path under its target down to a smaller one while
+  hold through it stays at 0.10 ns or more. On the final revision it took
+  the `s_axi_awvalid` input cell from `sg13g2_dlygate4sd3_1` to
+  `sg13g2_dlygate4sd1_1`, and setup rose from +0.542 to +0.604 ns with hold
+  unchanged (run V5, runs/spares.rst, "Hold cell on the input").
 - Sign-off of all four from one `make signoff` build from an empty folder
-  (run R12), own checks included, and release 1.3 at 4fdfe7b with the release
-  bars and the lock compared. Release 1.2 at d43f60a (run R11), 1.1 at
+  (run R13), own checks included. Release 1.2 at d43f60a (run R11), 1.1 at
   3c27c63 (run R10), 1.0 at f451a0a (run R7).
 - Hand-off views of all four built by `make handoff`, with Liberty models
   for both modes at three corners, a LEF abstract that obstructs the whole
@@ -237,14 +243,6 @@ Closed:
 
 Open:
 
-- The final revision's setup at the slow corner is +0.5423 ns, 0.7 ps under
-  the release target of +0.543 ns (release 1.2's +0.593 ns less 0.05 ns).
-  The worst path is `s_axi_awvalid`'s input into the AW slice behind a hold
-  delay cell (`sg13g2_dlygate4sd3_1`, 0.66 ns at the slow corner) that the
-  flow's hold repair put on the input. The routed ECO stage sizes only, and
-  a higher target left the path 0.02 ns worse (run V4, runs/spares.rst). A
-  smaller hold cell there needs a change of the clock-tree and routing
-  stages' hold repair, which this release does not make. Sign-off passes.
 - Three mutants survive on the base and two on the final revision and both
   ECOs: a footprint carry bit that only a 4 KB crossing reaches, which
   faults as illegal before any slot result is used; the reset of the
