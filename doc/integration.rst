@@ -482,8 +482,8 @@ neither has an arc.
 **Status.**
 The current views of all four are those of release 1.3. Run R13, a
 ``make signoff`` from an empty build folder at commit efaa5f3, ran
-``make handoff`` on each final database, and the release run with the
-release bars writes them again at the release commit.
+``make handoff`` on each final database, and the release run at bc4bc62, on
+the same databases, wrote them again, so the four manifests name bc4bc62.
 All four abstracts passed the LEF check, both ECOs' LEF abstracts are equal
 to the final revision's, all four west pin lists matched the committed
 order, and each spare list holds the 2,002 spares, three of them marked

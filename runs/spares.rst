@@ -169,6 +169,12 @@ Run V5 ran the new stage on R12's final routed database::
 
 The stage's own extraction reads the hold slack through the cell about
 0.02 ns lower than sign-off's SPEF does (0.274 against 0.297 ns).
+With the floor raised to 0.15 ns, in an OpenROAD session of its own on the
+same database and SPEF, the step tried ``sg13g2_dlygate4sd1_1`` (0.117 ns),
+put ``sg13g2_dlygate4sd2_1`` back and stopped there (0.158 ns), so the
+branch that undoes a step under the floor has run too::
+
+   [INFO FLW-0967] delay cell hold21619: sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1, hold slack through it 0.274 to 0.158 ns (floor 0.150)
 
 Sign-off of V5's final revision reads +0.6036 ns of setup at the slow
 corner (from ``m_axi_awready`` into the downstream AW slice), against

@@ -26,7 +26,7 @@ strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit. runs/spares_base.png shows the spare clusters on the same
 layout.
 
-**Status: base, final, ECO 1 and ECO 2 signed off in run R13, the release 1.3 candidate, with every target of release 1.3 met.**
+**Status: base, final, ECO 1 and ECO 2 signed off, every target of release 1.3 met. Release 1.3 is commit bc4bc62.**
 One `make signoff` from an empty build folder at efaa5f3 (run R13), in a
 checkout with the specification's locked limits beside it, rebuilt both
 revisions to GDS with their spare cells, built ECO 1 on the rebuilt final
@@ -36,8 +36,12 @@ recorded sign-off's figures (runs/signoff.csv) and gave SIGNOFF PASS for
 signoff/agnomen_acu_eco2.toml (29, 29, 31 and 31 checks, the lock compared), with
 every own check passing, the revision compares identical (base and final,
 final and each ECO, and release 1.2's base against the new base), and both
-ECOs' LEF abstracts equal to the final revision's. The release run with
-the release bars is made at the commit that adds this record.
+ECOs' LEF abstracts equal to the final revision's. At the release commit
+bc4bc62, which adds only the record and documents, `make signoff
+SIGNOFF_RELEASE=1` in the same checkout found every layout stage's inputs
+unchanged by hash and gave SIGNOFF PASS for all four with the release bars
+(30, 30, 32 and 32 checks, the lock and the record compared), and every own
+check passed again.
 Run R12 at 6f152c5, the first candidate (commit 4fdfe7b, which passed the
 release bars), met every target but one: the final revision's setup at the
 slow corner was 0.7 ps under its target. The routed ECO stage now steps
@@ -64,7 +68,7 @@ and count the 2,002 spare cells apart.
 
 | target | specification | base | final | from |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks | PASS, 29 checks | `make signoff` (R13) |
+| sign-off verdict | SIGNOFF PASS, same limits | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | `signoff run` |
@@ -104,7 +108,7 @@ on the release 1.3 databases.
 
 | figure | target | final (R13) | ECO 1 (R13) | ECO 2 (R13) | from |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks | `make signoff` (R13) |
+| sign-off verdict | SIGNOFF PASS, frozen and equivalence included | PASS, 30 with the release bars | PASS, 32 with the release bars | PASS, 32 with the release bars | `make signoff` (R13), `SIGNOFF_RELEASE=1` at bc4bc62 |
 | setup WNS, func, slow | within 0.02 ns of the revision it starts from, or better | +0.6036 ns | +0.6038 ns (0.2 ps better) | +0.6038 ns (equal) | `signoff run` |
 | hold WNS, func, fast | the same | +0.049 ns | +0.049 ns (equal) | +0.049 ns (equal) | `signoff run` |
 | TNS, slew, capacitance, fanout, port budgets (`irq` 10 ns on `hclk`) | 0, limits met | met | met | met | `signoff run` |
@@ -231,7 +235,8 @@ Closed:
   `sg13g2_dlygate4sd1_1`, and setup rose from +0.542 to +0.604 ns with hold
   unchanged (run V5, runs/spares.rst, "Hold cell on the input").
 - Sign-off of all four from one `make signoff` build from an empty folder
-  (run R13), own checks included. Release 1.2 at d43f60a (run R11), 1.1 at
+  (run R13), own checks included, and release 1.3 at bc4bc62 with the
+  release bars and the lock compared. Release 1.2 at d43f60a (run R11), 1.1 at
   3c27c63 (run R10), 1.0 at f451a0a (run R7).
 - Hand-off views of all four built by `make handoff`, with Liberty models
   for both modes at three corners, a LEF abstract that obstructs the whole
