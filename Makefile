@@ -2,14 +2,32 @@
 
 REV ?= base
 BUILD_NAME ?= $(REV)
+
+# Speed grades
+# A grade (REV=grade160) is revision 3 laid out at its own clock. It reads
+# its own settings file, which includes flow/config.mk, and its own SDC, and
+# builds from the patched copy that make GRADE-copy writes.
+GRADES := grade160
+GRADE := $(filter $(GRADES),$(REV))
+FLOW_CONFIG := flow/$(if $(GRADE),$(GRADE),config).mk
+grade_setting = $(shell sed -n 's/^$(1) *= *//p' $(FLOW_CONFIG))
+
 # Results repeat exactly only at one thread count, so each revision keeps its
 # own, and the stage hashes include it. The two run side by side in make
 # signoff, 14 threads on the 15 cores.
-NUM_CORES ?= $(if $(filter final,$(REV)),6,8)
+NUM_CORES ?= $(if $(GRADE),$(call grade_setting,ACU_GRADE_THREADS),$(if $(filter final,$(REV)),6,8))
+# A grade's sources and SDC are set here and not taken from the environment,
+# where an outer make of another revision has exported its own
+ifneq ($(GRADE),)
+ACU_RTL_DIR := build/$(GRADE)/src/rtl
+SDC_FILE := $(CURDIR)/flow/constraints/$(GRADE).sdc
+else
 ACU_RTL_DIR ?= rtl
+SDC_FILE ?= $(CURDIR)/flow/constraints/agnomen_acu.sdc
+endif
 
 export ACU_RTL_DIR := $(abspath $(ACU_RTL_DIR))
-export SDC_FILE ?= $(CURDIR)/flow/constraints/agnomen_acu.sdc
+export SDC_FILE
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -20,7 +38,7 @@ RESULTS := $(BUILD_DIR)/results
 FLOW_SCRIPTS := $(CURDIR)/flow/scripts
 
 ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk ACU_REV=$(REV) FLOW_VARIANT=$(BUILD_NAME) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) ACU_REV=$(REV) FLOW_VARIANT=$(BUILD_NAME) \
 	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
 	REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
 	NUM_CORES=$(NUM_CORES)
@@ -41,24 +59,28 @@ LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB BASE_ODB FINAL_ODB CLOC
 	SIGNOFF_JOBS SIGNOFF_RELEASE
 OVERRIDES := $(foreach v,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $v)),$(if $(filter-out $(LOCATION_VARIABLES),$v),$v=$($v))))
 
-# The part of config.mk above the named section
-config_until = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk
+# The part of config.mk above the named section, and for a grade the same
+# part of its own settings file too
+config_until = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk$(if $(GRADE),; awk '/^\# $(1)$$/ {exit} {print}' $(FLOW_CONFIG))
 digest = $(shell (echo $(1); cat $(2); $(3)) | sha256sum | cut -c1-16)
 
-SYNTH_HASH := $(call digest,$(TOOLS) $(NUM_CORES) $(OVERRIDES),designs/$(REV).json $(RTL_FILES) $(SDC_FILE),$(call config_until,Floorplan))
+# A grade's SDC reads the 137 MHz one
+GRADE_SDC_FILES := $(if $(GRADE),$(CURDIR)/flow/constraints/agnomen_acu.sdc)
+SYNTH_HASH := $(call digest,$(TOOLS) $(NUM_CORES) $(OVERRIDES),designs/$(REV).json $(RTL_FILES) $(SDC_FILE) $(GRADE_SDC_FILES),$(call config_until,Floorplan))
 FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/outline.mk flow/pins/west_pin_order.txt \
 	$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl tracks.tcl fastroute.tcl pins.tcl scan_replace.tcl floorplan.tcl channel_cells.tcl pdn.tcl),$(call config_until,Placement))
 GPL_HASH := $(call digest,$(FLOORPLAN_HASH),$(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl share_ties.tcl scan_stitch.tcl sync_stages.tcl spare_cells.tcl spare_reach.tcl),$(call config_until,Clock tree))
 PLACE_HASH := $(GPL_HASH)
 CTS_HASH := $(call digest,$(PLACE_HASH),$(addprefix $(FLOW_SCRIPTS)/,pre_cts.tcl clock_tree.tcl post_cts.tcl),$(call config_until,Global route))
 GRT_HASH := $(call digest,$(CTS_HASH),$(FLOW_SCRIPTS)/pre_global_route.tcl,$(call config_until,Routing))
-ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk,)
+ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk $(if $(GRADE),$(FLOW_CONFIG)),)
 # Functional setup that the routed ECO stage aims at: release 1.2's sign-off
 # figure of each revision, 0.05 ns over the release target. Sizing alone
 # can't lift the final revision's worst path, an input path behind a hold
 # delay cell, and a target of 0.64 ns left it 0.02 ns worse at sign-off
 # (run V4).
-ECO_SETUP_TARGET := $(if $(filter final,$(REV)),0.59,0.44)
+# A grade takes its own from its settings file.
+ECO_SETUP_TARGET := $(if $(GRADE),$(call grade_setting,ACU_GRADE_ECO_SETUP_TARGET),$(if $(filter final,$(REV)),0.59,0.44))
 ECO_HASH := $(call digest,$(ROUTE_HASH) $(ECO_SETUP_TARGET),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_repair.tcl eco_figures.tcl extract_corners.tcl),)
 FINAL_HASH := $(ECO_HASH)
 
@@ -158,7 +180,7 @@ test-check-floorplan:
 	done
 
 # Reports and pictures
-.PHONY: report-place report-cts report-congestion report-parasitics report-bank-pins image
+.PHONY: report-place report-cts report-congestion report-parasitics report-bank-pins report-path-classes image
 
 report-congestion:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_congestion.tcl ACU_REPORT_ODB=$(CHECK_ODB) \
@@ -203,6 +225,28 @@ report-bank-pins:
 		RUN_LOG_NAME_STEM=bank_pins_$(call bank_field,1,$(entry)) &&) true
 	python3 $(FLOW_SCRIPTS)/bank_pin_table.py $(foreach entry,$(BANK_PIN_CORNERS),$(call bank_field,1,$(entry)),$(BUILD_DIR)/reports/bank_pins_$(call bank_field,1,$(entry)).txt,$(call BANK_LIB,48,$(call bank_field,3,$(entry))),$(call BANK_LIB,32,$(call bank_field,3,$(entry)))) \
 		| tee $(BUILD_DIR)/reports/bank_pins.txt
+
+# Failing setup endpoints by path class at the slow and the fast corner,
+# each in a session of its own, with sign-off's SPEF of that corner from a
+# whole sign-off run in CLASS_SIGNOFF, or with placement estimates when
+# CLASS_SIGNOFF is empty
+CLASS_ODB ?= $(RESULTS)/6_final.odb
+CLASS_SDCS ?= $(CURDIR)/flow/constraints/func.sdc $(SDC_FILE)
+CLASS_SIGNOFF ?= build/so_$(BUILD_NAME)
+CLASS_CORNERS := slow,slow_1p08V_125C fast,fast_1p32V_m40C
+report-path-classes:
+ifeq ($(CLASS_SIGNOFF),)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_path_classes.tcl ACU_CLASS_ODB=$(abspath $(CLASS_ODB)) \
+		"ACU_CLASS_SDCS=$(CLASS_SDCS)" ACU_CLASS_REPORT=$(BUILD_DIR)/reports/path_classes_estimate.txt \
+		RUN_LOG_NAME_STEM=path_classes_estimate
+else
+	$(foreach entry,$(CLASS_CORNERS),$(ORFS) run CORNERS=$(call bank_field,1,$(entry)) LAYER_PARASITICS_FILE= \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/report_path_classes.tcl ACU_CLASS_ODB=$(abspath $(CLASS_ODB)) \
+		"ACU_CLASS_SDCS=$(CLASS_SDCS)" \
+		ACU_CLASS_SPEF=$(abspath $(CLASS_SIGNOFF))/parasitics/$(call bank_field,2,$(entry)).spef \
+		ACU_CLASS_REPORT=$(BUILD_DIR)/reports/path_classes_$(call bank_field,1,$(entry)).txt \
+		RUN_LOG_NAME_STEM=path_classes_$(call bank_field,1,$(entry)) &&) true
+endif
 
 image:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl ACU_IMAGE_ODB=$(CHECK_ODB) \

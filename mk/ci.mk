@@ -7,8 +7,8 @@ CI_DIR := build/ci
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_PLACED_ODB := build/base/results/3_3_place_gp.odb
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-base bench-final bench-eco1 bench-eco2 frozen-eco1 irq-eco1 xcheck-base xcheck-final xcheck-eco1 \
-	xcheck-eco2 flow-base placed-base early-base floorplan-base
+CI_STEPS := bench-base bench-final bench-eco1 bench-eco2 bench-grade160 frozen-eco1 irq-eco1 xcheck-base xcheck-final \
+	xcheck-eco1 xcheck-eco2 xcheck-grade160 flow-base placed-base early-base floorplan-base early-grade160
 
 # $(1) step, $(2) command
 define ci_step
@@ -22,7 +22,8 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci ci-steps ci-eco1-copy ci-eco2-copy $(addprefix ci-,$(CI_STEPS)) check-placed test-check-placed
+.PHONY: ci ci-steps ci-eco1-copy ci-eco2-copy ci-grade160-copy $(addprefix ci-,$(CI_STEPS)) check-placed \
+	test-check-placed
 
 ci: $(addprefix ci-,$(CI_STEPS))
 
@@ -55,8 +56,23 @@ ci-bench-eco2: ci-eco2-copy
 ci-irq-eco1: ci-eco1-copy ci-eco2-copy
 	$(call ci_step,irq-eco1,tests/eco2/run_eco1.sh)
 
+# The 160 MHz grade's bench on a fresh copy of its sources, and its
+# constraints on its floorplan, which the flow builds in about two minutes
+ci-grade160-copy:
+	$(MAKE) --no-print-directory grade160-copy > /dev/null
+
+ci-bench-grade160: ci-grade160-copy
+	$(call ci_step,bench-grade160,signoff run $(GRADE160_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) \
+		--out $(CI_DIR)/grade160-bench)
+
+ci-early-grade160: ci-grade160-copy ci-flow-base
+	$(call ci_step,early-grade160,$(MAKE) -j1 floorplan REV=grade160 && \
+		signoff run $(GRADE160_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/grade160/results/2_floorplan.odb \
+		--out $(CI_DIR)/grade160-early)
+
 # Four-state check of the control outputs after reset
-ci-xcheck-base ci-xcheck-final ci-xcheck-eco1 ci-xcheck-eco2: ci-xcheck-%: ci-eco1-copy ci-eco2-copy
+ci-xcheck-base ci-xcheck-final ci-xcheck-eco1 ci-xcheck-eco2 ci-xcheck-grade160: ci-xcheck-%: ci-eco1-copy ci-eco2-copy \
+	ci-grade160-copy
 	$(call ci_step,xcheck-$*,tests/xcheck/run.sh $*)
 
 # Physical flow through global placement

@@ -3,6 +3,9 @@
 # Limits of release 1.1: 60% of release 1.0's clock tree power (mW)
 CLOCK_POWER_LIMIT_base = 12.7
 CLOCK_POWER_LIMIT_final = 12.8
+# 160 MHz grade: release 1.3's final revision scaled to 160 MHz (7.53 mW),
+# and 10% over it
+CLOCK_POWER_LIMIT_grade160 = 8.28
 POWER_ODB ?= $(RESULTS)/6_final.odb
 POWER_TABLE ?= build/so_$(BUILD_NAME)/power/instances.tsv
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_power.tcl

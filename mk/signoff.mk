@@ -10,21 +10,23 @@ SIGNOFF_WHOLE = $(if $(SIGNOFF_RELEASE),--release,--record)
 REVISIONS := base final
 SIGNOFF_LOG := build/signoff_log
 
-.PHONY: signoff signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-compare signoff-compare-eco1 \
-	signoff-compare-eco2 signoff-compare-1.2 signoff-bench signoff-early \
-	signoff-layout-base signoff-layout-final signoff-layout-eco1 signoff-layout-eco2
+.PHONY: signoff signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-grade160 signoff-compare \
+	signoff-compare-eco1 signoff-compare-eco2 signoff-compare-grade160 signoff-compare-1.2 signoff-bench \
+	signoff-early signoff-layout-base signoff-layout-final signoff-layout-eco1 signoff-layout-eco2 \
+	signoff-layout-grade160
 
 # Whole run: both revisions rebuilt to GDS side by side, each at its own
 # thread count, ECO 1 on the rebuilt final revision and ECO 2 on ECO 1, the
-# command on all four, and the project's own checks beside it, then the
-# revision compares, release 1.2's base among them. Every step runs even
-# when an earlier one fails, and the target fails if any did.
+# 160 MHz grade once the base has its threads free, the command on all five,
+# and the project's own checks beside it, then the revision compares,
+# release 1.2's base among them. Every step runs even when an earlier one
+# fails, and the target fails if any did.
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 $(addprefix signoff-,$(REVISIONS) eco1 eco2) || status=1; \
+	$(MAKE) --no-print-directory -k -j5 $(addprefix signoff-,$(REVISIONS) eco1 eco2 grade160) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-compare signoff-compare-eco1 signoff-compare-eco2 \
-		signoff-compare-1.2 || status=1; \
+		signoff-compare-grade160 signoff-compare-1.2 || status=1; \
 	echo "make signoff: results in $(SIGNOFF_LOG)"; \
 	grep -h -e '^SIGNOFF' -e '^own check' $(SIGNOFF_LOG)/*.log; \
 	exit $$status
@@ -47,15 +49,22 @@ signoff-layout-eco2: signoff-layout-eco1
 	@$(MAKE) --no-print-directory eco2 > $(SIGNOFF_LOG)/eco2-layout.log 2>&1 \
 		|| touch $(SIGNOFF_LOG)/eco2-layout.failed
 
+# The grade takes the base's threads once the base is routed
+signoff-layout-grade160: signoff-layout-base
+	@rm -f $(SIGNOFF_LOG)/grade160-layout.failed
+	@$(MAKE) --no-print-directory grade160 > $(SIGNOFF_LOG)/grade160-layout.log 2>&1 \
+		|| touch $(SIGNOFF_LOG)/grade160-layout.failed
+
 # One revision: the command, then the own checks. The ECOs are the final
 # revision's design under other build names and sign-off configurations,
-# and ECO 2 has taken three spares.
+# and ECO 2 has taken three spares. The grade is a revision of its own.
 ECOS := eco1 eco2
 signoff_rev = $(if $(filter $(ECOS),$(1)),final,$(1))
-signoff_config = $(if $(filter eco1,$(1)),$(ECO1_SIGNOFF_CONFIG),$(if $(filter eco2,$(1)),$(ECO2_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG) -D variant=$(1)))
+signoff_config = $(if $(filter eco1,$(1)),$(ECO1_SIGNOFF_CONFIG),$(if $(filter eco2,$(1)),$(ECO2_SIGNOFF_CONFIG),$(if \
+	$(filter grade160,$(1)),$(GRADE160_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG) -D variant=$(1))))
 signoff_make = $(MAKE) --no-print-directory REV=$(call signoff_rev,$(1)) BUILD_NAME=$(1)
 
-signoff-base signoff-final signoff-eco1 signoff-eco2: signoff-%: signoff-layout-%
+signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-grade160: signoff-%: signoff-layout-%
 	@status=0; \
 	if [ -f $(SIGNOFF_LOG)/$*-layout.failed ]; then echo "own check layout-$*: FAIL"; status=1; fi; \
 	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_WHOLE) --out build/so_$* \
@@ -120,6 +129,11 @@ signoff-compare-eco1:
 signoff-compare-eco2:
 	$(call compare_revisions,final,eco2)
 	$(call compare_lef,eco2)
+
+# The grade keeps the final revision's outline, pins, macros, grid and LEF
+signoff-compare-grade160:
+	$(call compare_revisions,final,grade160)
+	$(call compare_lef,grade160)
 
 # Release 1.2's base, built from its own commit to global placement, against
 # the rebuilt base: the spares must leave outline, rows, pins, macros and grid

@@ -1,20 +1,12 @@
-# Agnomen-ACU sign-off settings shared by every revision and ECO
-include = "signoff/agnomen_acu.limits.toml"
+# Agnomen-ACU sign-off settings shared by every revision, ECO and speed grade.
+# Each configuration includes its own limits file beside this one, and names
+# its own modes, since the modes' SDC follows the grade.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc", "flow/constraints/agnomen_acu.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
 
 # Scan ports in functional mode, at the tester's 12 ns of 40 ns scaled to each
 # chain's clock (chain 7 is on hclk)

@@ -1,7 +1,16 @@
-include = "signoff/agnomen_acu.common.toml"
+include = ["signoff/agnomen_acu.limits.toml", "signoff/agnomen_acu.common.toml"]
 name = "agnomen_acu-eco1"
 design = "designs/eco1.json"
 patience = 4
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc", "flow/constraints/agnomen_acu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
 
 # The patched sources and the ECO's database (make eco1)
 [files]

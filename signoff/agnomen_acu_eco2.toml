@@ -1,7 +1,16 @@
-include = "signoff/agnomen_acu.common.toml"
+include = ["signoff/agnomen_acu.limits.toml", "signoff/agnomen_acu.common.toml"]
 name = "agnomen_acu-eco2"
 design = "designs/eco2.json"
 patience = 4
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc", "flow/constraints/agnomen_acu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
 
 # The doubly patched sources and the ECO's database (make eco2)
 [files]

@@ -1,8 +1,14 @@
 # Agnomen-ACU functional constraints, read by the flow with test_mode and scan_en free
 
 # Core clock
-create_clock -name clk -period 7.3 [get_ports clk]
-set_clock_uncertainty -setup 0.219 [get_clocks clk]
+# A speed grade's own SDC sets these three before it reads this file
+if {![info exists core_period]} {
+    set core_period 7.3
+    set core_setup_uncertainty 0.219
+    set core_scan_budget 2.19
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AHB-Lite clock
@@ -63,9 +69,9 @@ set_output_delay {*}$ahb_clock -min 0.0 [get_ports irq]
 # test_mode and scan_en reach the hclk side under the clk-to-hclk bound below.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max 2.19 [concat $core_scan_inputs [get_ports {test_mode scan_en}]]
+set_input_delay {*}$core_clock -max $core_scan_budget [concat $core_scan_inputs [get_ports {test_mode scan_en}]]
 set_input_delay {*}$core_clock -min 0.0 [concat $core_scan_inputs [get_ports {test_mode scan_en}]]
-set_output_delay {*}$core_clock -max 2.19 $core_scan_outputs
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_input_delay {*}$ahb_clock -max 6.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ahb_clock -min 0.0 [get_ports {scan_in[7]}]
@@ -75,7 +81,8 @@ set_output_delay {*}$ahb_clock -min 0.0 [get_ports {scan_out[7]}]
 # Resets
 # Both resets are asserted asynchronously, so each is bounded to one period
 # of the clock it releases and has no removal check at the pin.
-set_max_delay 7.3 -ignore_clock_latency -from [get_ports rst_n]
+set core_bound [get_property [get_clocks clk] period]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
@@ -84,9 +91,9 @@ set_false_path -hold -from [get_ports hresetn]
 # The clocks are asynchronous. Every path between them ends in a synchronizer
 # or in data held steady behind one, so it is bounded to one clk period, which
 # keeps the skew across a Gray pointer below one write interval, and has no hold check.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Syndrome words reach ahb_hrdata through the read mux with no hclk register.

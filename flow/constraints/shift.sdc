@@ -57,10 +57,16 @@ set_output_delay {*}$ahb_clock -max 12.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 
 # Resets
+# The bounds below keep the functional period of clk, which a speed grade's
+# own shift SDC sets before it reads this file
+if {![info exists core_period]} {
+    set core_period 7.3
+}
+
 # With test_mode high each reset pin reaches its domain's flops directly. The
 # tester holds both inactive while shifting, so each keeps the functional bound
 # of one period of the clock it releases, and has no removal check at the pin.
-set_max_delay 7.3 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
@@ -69,9 +75,9 @@ set_false_path -hold -from [get_ports hresetn]
 # No chain crosses between the clocks, and the tester gives them no fixed
 # phase, so they stay asynchronous here with the functional bound of one clk
 # period and no hold check.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Syndrome words reach ahb_hrdata through the read mux with no hclk register.

@@ -1,6 +1,7 @@
 # Figures that the ECO stage compares before and after its repair
 proc acu_eco_figures {} {
-  return [list [worst_slack -max -corner slow] [worst_slack -min] \
+  set setup [expr {[acu_functional_only] ? [acu_functional_setup] : [worst_slack -max -corner slow]}]
+  return [list $setup [worst_slack -min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [acu_bank_slew_misses]] \
     [acu_functional_setup]]
 }
@@ -24,6 +25,13 @@ proc acu_functional_mode {on} {
       unset_case_analysis [get_ports $port]
     }
   }
+}
+
+# A grade with ACU_FUNCTIONAL_SETUP judges setup in functional mode alone,
+# since its scan enable misses the functional period with the controls free
+# and shift mode runs at 40 ns.
+proc acu_functional_only {} {
+  return [expr {[info exists ::env(ACU_FUNCTIONAL_SETUP)] && $::env(ACU_FUNCTIONAL_SETUP)}]
 }
 
 proc acu_functional_setup {} {

@@ -64,9 +64,14 @@ utl::info FLW 968 "[llength $trimmed] hold delay cells stepped down"
 # Functional setup to its target by sizing alone, then every mode
 acu_functional_mode 1
 repair_timing -setup -setup_margin $::env(ACU_ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_last_gasp
-acu_functional_mode 0
-repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_last_gasp
-repair_timing -setup -setup_margin 0.02
+if {[acu_functional_only]} {
+  repair_timing -setup -setup_margin 0.02
+  acu_functional_mode 0
+} else {
+  acu_functional_mode 0
+  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_last_gasp
+  repair_timing -setup -setup_margin 0.02
+}
 repair_timing -hold -hold_margin [expr {$::env(ACU_ECO_HOLD_MARGIN) + 0.02}]
 unset_dont_touch $entry_nets
 

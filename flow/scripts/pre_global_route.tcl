@@ -112,3 +112,12 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Test controls low for the repair after global route
+# With ACU_FUNCTIONAL_SETUP set, this stage repairs the functional mode
+# only, and the routed ECO stage repairs hold with the controls free.
+if {[info exists ::env(ACU_FUNCTIONAL_SETUP)] && $::env(ACU_FUNCTIONAL_SETUP)} {
+  foreach port {test_mode scan_en} {
+    set_case_analysis 0 [get_ports $port]
+  }
+}

@@ -1,0 +1,110 @@
+# Failing setup endpoints of one database, grouped by path class
+# One corner per session (CORNERS on the command line), with the SPEF of that
+# corner when one is given and placement estimates otherwise, and the SDC
+# files of the functional mode read afresh, as sign-off reads them.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ACU_CLASS_ODB)
+if {[info exists ::env(ACU_CLASS_SPEF)] && $::env(ACU_CLASS_SPEF) ne ""} {
+  read_spef $::env(ACU_CLASS_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
+# Clocks stay ideal on a database from before the tree (2_* and 3_*)
+set tree_built [expr {![regexp {^[23]_} [file tail $::env(ACU_CLASS_ODB)]]}]
+set ::clock_tree_built $tree_built
+foreach sdc $::env(ACU_CLASS_SDCS) {
+  read_sdc $sdc
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Classes by endpoint, first match wins
+set classes {
+  {bank enables}          {u_macro/A_(MEN|REN|WEN|BM)}
+  {bank data and address} {u_macro/A_}
+  {tracker head gate}     {^u_order/.*u_head_gate}
+  {tracker entry gates}   {^u_order/.*u_gate}
+  {tracker count gates}   {^u_order/.*u_count_gate}
+  {tracker other}         {^u_order/}
+  {quarantine}            {^u_quarantine/}
+  {upstream AW slice}     {^u_slice_s_aw/}
+  {upstream AR slice}     {^u_slice_s_ar/}
+  {upstream W slice}      {^u_slice_s_w/}
+  {upstream B slice}      {^u_slice_s_b/}
+  {upstream R slice}      {^u_slice_s_r/}
+  {downstream AW slice}   {^u_slice_m_aw/}
+  {downstream AR slice}   {^u_slice_m_ar/}
+  {downstream W slice}    {^u_slice_m_w/}
+  {downstream B slice}    {^u_slice_m_b/}
+  {downstream R slice}    {^u_slice_m_r/}
+  {walk entry}            {^u_walk_entry/}
+  {operand copies}        {^gen_slot\[[0-9]+\]\.u_region_slot/}
+  {resolve}               {^u_resolve/}
+  {footprint}             {^u_footprint/}
+  {local responses}       {^u_local_resp/}
+  {write buffer}          {^u_wbuf/}
+  {configuration}         {^u_cfg/}
+  {syndrome}              {^u_syndrome/}
+  {AHB-Lite slave}        {^u_ahb/}
+  {output ports}          {^[a-z_]+(\[[0-9]+\])?$}
+}
+
+proc path_class {endpoint} {
+  foreach {name pattern} $::classes {
+    if {[regexp $pattern $endpoint]} { return $name }
+  }
+  return other
+}
+
+set report [open $::env(ACU_CLASS_REPORT) w]
+proc line {text} {
+  puts $text
+  puts $::report $text
+}
+
+line [format "setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# One path for each failing endpoint
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0.0 -sort_by_slack]
+set count [dict create]
+set worst [dict create]
+set example [dict create]
+foreach path $paths {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set class [path_class $endpoint]
+  dict incr count $class
+  if {![dict exists $worst $class]} {
+    dict set worst $class [get_property $path slack]
+    dict set example $class "[get_full_name [get_property $path startpoint]] -> $endpoint"
+  }
+}
+line "failing endpoints [llength $paths]"
+line [format "%-24s %6s %9s  %s" class count worst_ns "worst path"]
+foreach class [lsort -command {apply {{a b} {
+  expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}
+}}} [dict keys $count]] {
+  line [format "%-24s %6d %9.3f  %s" $class [dict get $count $class] [dict get $worst $class] \
+    [dict get $example $class]]
+}
+
+# SRAM read and entry cycles
+# Worst slack through any bank output, and into any bank enable
+set read_worst 1e9
+set entry_worst 1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  foreach pin [get_pins $name/A_DOUT*] {
+    set read_worst [expr {min($read_worst, [get_property $pin slack_max])}]
+  }
+  set entry_worst [expr {min($entry_worst, [get_property [get_pins $name/A_MEN] slack_max])}]
+}
+line [format "read cycle from the banks %9.3f" $read_worst]
+line [format "entry cycle to A_MEN      %9.3f" $entry_worst]
+close $report
