@@ -10,7 +10,8 @@ From run T1 on, slack after the tree is the project's ``make report-cts``
 (propagated clocks, placement parasitics), slack at global route is the flow's
 repair log, and routed slack is the ECO stage's extracted timing with the
 flow's constraints. Sign-off's own figures are in the README and in
-runs/signoff.csv, the record of the run that the README names.
+runs/signoff.csv, the record of the run that the README names, and each
+release's in runs/releases.rst.
 The cells column counts standard cells without macros and fillers in the
 database of the stage reached: placed cells for placement runs, routed cells
 for runs that reached GDS, and both where the row says so.
@@ -240,7 +241,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - as ECO 1
      -
      - eco2.rst, eco2_spares.png
-   * - base, R11 (README figures)
+   * - base, R11 (release 1.2)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS; stage hashes and figures of R10
      - +0.441 (sign-off)
@@ -251,7 +252,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 36,958 placed, 40,244 routed
      - 49.03%
      - closure.rst, route_base.png
-   * - final, R11 (README figures)
+   * - final, R11 (release 1.2)
      - 8393ad4
      - GDS, whole sign-off: SIGNOFF PASS; stage hashes and figures of R10
      - +0.593 (sign-off)
@@ -262,7 +263,7 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 41,702 placed, 44,953 routed
      - 53.29%
      - closure.rst, route_final.png
-   * - ECO 1, R11 (README figures)
+   * - ECO 1, R11 (release 1.2)
      - 8393ad4 and eco/eco1.patch
      - ECO on R11's final database, GDS, whole sign-off: SIGNOFF PASS, no
        cell moved, 33 nets rerouted
