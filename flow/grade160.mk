@@ -29,6 +29,19 @@ export ACU_LATE_GATE_SLACK = -0.02
 # mode times them. The scan enable's 1.875 ns budget in functional mode is
 # not met by the repair, and sign-off never times it there.
 export ACU_FUNCTIONAL_SETUP = 1
+# The slices' valid, filled and ready registers capture the AXI4 valid and
+# ready inputs, which also feed the entry gates' enables. Clocked with the
+# other registers, some sat up to 0.33 ns after the mean at the fast corner,
+# and the hold repair put a 0.7 ns delay cell on m_axi_awready that failed
+# the downstream AW slice's gates by 0.52 ns. Joined one level early, their
+# input hold is met by the schedule, and the delay cells stay off those nets.
+export ACU_EARLY_REGISTERS = u_slice_*/valid* u_slice_*/filled* u_slice_*/ready*
+# Gates joined late for their registers' data inputs. Each slot's operand
+# copies (last_q) capture the footprint's carry chain from E1, -0.29 ns at
+# global route with 3.0 ns to spare on the paths they launch. E1's cache,
+# prot and qos bits have their own gate for this, and u_cfg's read data
+# captures the read-back chains.
+export ACU_LATE_GATES = gen_slot*u_operand_gate/u_gate u_walk_entry/u_e1_attribute_gate/u_gate u_cfg/u_response_gate/u_gate
 
 # Global route
 # As in the final revision.

@@ -35,9 +35,13 @@ test-compare-revisions:
 
 # Clock tree report
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+# The tree stage's schedule (late gates, early registers), whose groups the
+# report lists when it is given
+CLOCK_SCHEDULE ?=
 
 report-clock:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_clock_tree.tcl ACU_CLOCK_ODB=$(abspath $(CLOCK_ODB)) \
+		ACU_CLOCK_SCHEDULE=$(if $(CLOCK_SCHEDULE),$(abspath $(CLOCK_SCHEDULE))) \
 		ACU_CLOCK_REPORT=$(BUILD_DIR)/reports/clock_tree.txt RUN_LOG_NAME_STEM=report_clock_tree
 
 # The report must refuse the placed database, which has no tree

@@ -79,7 +79,8 @@ signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-grade160: signoff-%
 			check-floorplan) command="$(call signoff_make,$*) check-floorplan \
 				CHECK_ODB=build/$(if $(filter $(ECOS),$*),$*/results/6_final.odb,$*/results/3_3_place_gp.odb) \
 				SPARE_USED=$(if $(filter eco2,$*),3,0)" ;; \
-			report-clock) command="$(call signoff_make,$*) report-clock CLOCK_ODB=build/$*/results/6_final.odb" ;; \
+			report-clock) command="$(call signoff_make,$*) report-clock CLOCK_ODB=build/$*/results/6_final.odb \
+				CLOCK_SCHEDULE=build/$(call signoff_rev,$*)/results/4_cts_schedule.txt" ;; \
 			clock-power) command="$(call signoff_make,$*) report-clock-power POWER_TABLE=build/so_$*/power/instances.tsv" ;; \
 			handoff) command="$(call signoff_make,$*) handoff" ;; \
 		esac; \

@@ -131,6 +131,46 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 957 "[dict size $late_gates] clock gates on critical enables: [lsort [dict keys $late_gates]]"
 
+# Gates named late
+# Gates that match ACU_LATE_GATES join late as well, for their registers'
+# data inputs rather than their enables. A grade names them in its settings.
+set named_patterns [expr {[info exists ::env(ACU_LATE_GATES)] ? $::env(ACU_LATE_GATES) : {}}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+  foreach pattern $named_patterns {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && ![dict exists $late_gates [$inst getName]]} {
+      dict set late_gates [$inst getName] [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+    }
+  }
+}
+utl::info FLW 947 "[dict size $late_gates] clock gates join late with those named in ACU_LATE_GATES"
+
+# Early registers
+# Free registers that match ACU_EARLY_REGISTERS join the tree one level
+# early, which clocks them one buffer delay before the others. A grade uses
+# it for port registers whose input hold would otherwise need delay cells on
+# a port net that also feeds a clock gate's enable.
+set early_patterns [expr {[info exists ::env(ACU_EARLY_REGISTERS)] ? $::env(ACU_EARLY_REGISTERS) : {}}]
+proc early_register {name} {
+  foreach pattern $::early_patterns {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Schedule
+# The late gates and the early registers' patterns, for the clock report
+set schedule [open $::env(RESULTS_DIR)/4_cts_schedule.txt w]
+dict for {gate slack} $late_gates {
+  puts $schedule [format "late %s %.3f" $gate $slack]
+}
+foreach pattern $early_patterns {
+  puts $schedule "early $pattern"
+}
+close $schedule
+
 set ::tree_buffers {}
 foreach root $::acu_tree_roots clock {clk hclk} {
   set ::tree_index($clock) 0
@@ -145,7 +185,11 @@ foreach root $::acu_tree_roots clock {clk hclk} {
     set inst [$iterm getInst]
     set output [$inst findITerm GCLK]
     if {$output eq "NULL"} {
-      lappend free [pin_point $iterm]
+      if {[early_register [$inst getName]]} {
+        dict lappend entering 1 [pin_point $iterm]
+      } else {
+        lappend free [pin_point $iterm]
+      }
       continue
     }
     set sinks [lmap sink [[$output getNet] getITerms] {expr {[$sink isInputSignal] ? [pin_point $sink] : [continue]}}]

@@ -171,10 +171,11 @@ foreach name $clock_names {
   set registers [dict create]
   set macros [dict create]
   set fanouts [list]
-  set queue [list [list $root 0 0]]
+  set gate_objects [dict create]
+  set queue [list [list $root 0 0 ""]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net level gated
+    lassign $entry net level gated gate
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
 
     # Antenna diodes count as loads on the net but not to its fanout, as
@@ -194,7 +195,7 @@ foreach name $clock_names {
           fail "clock $name reaches spare flop [get_full_name $instance]"
         }
         set target [expr {[get_property $instance is_memory] ? "macros" : "registers"}]
-        dict set $target [get_full_name $pin] [list $level $gated [get_full_name $instance]]
+        dict set $target [get_full_name $pin] [list $level $gated [get_full_name $instance] $gate]
         continue
       }
       set kind [kind $instance]
@@ -205,13 +206,17 @@ foreach name $clock_names {
         }
         continue
       }
+      if {$kind eq "gate"} {
+        dict set gate_objects [string map {\\ ""} [get_full_name $instance]] $instance
+      }
       set driven 0
       foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
         set next [get_nets -quiet -of_objects $output]
         if {$next eq "" || $next eq "NULL"} continue
         incr driven
         lappend tree_pins $output
-        lappend queue [list $next [expr {$level + 1}] [expr {$gated || $kind eq "gate"}]]
+        lappend queue [list $next [expr {$level + 1}] [expr {$gated || $kind eq "gate"}] \
+          [expr {$kind eq "gate" ? [get_full_name $instance] : $gate}]]
       }
       dict incr counts [expr {$driven ? $kind : "load"}]
     }
@@ -284,6 +289,78 @@ foreach name $clock_names {
     }
   } else {
     line "  SRAM clock pins    none"
+  }
+
+  # Scheduled groups
+  # Clock gates that the tree joined late and free registers that it joined
+  # early, from the schedule that the tree stage wrote, each with its
+  # registers' mean offset from the mean of all registers, and the worst
+  # setup and hold at the gate's enable and the registers' inputs (capture)
+  # and from their outputs (launch). The shift of the mean is the sum of
+  # count times offset over all registers.
+  set schedule ""
+  if {[info exists ::env(ACU_CLOCK_SCHEDULE)] && $::env(ACU_CLOCK_SCHEDULE) ne ""} {
+    set schedule $::env(ACU_CLOCK_SCHEDULE)
+  }
+  if {$name eq "clk" && $schedule ne ""} {
+    if {![file exists $schedule]} {
+      fail "no list of late clock gates at $schedule"
+    }
+    set scheduled {}
+    set stream [open $schedule]
+    foreach entry [split [string trim [read $stream]] "\n"] {
+      if {$entry ne ""} {
+        lappend scheduled [list [lindex $entry 0] [string map {\\ ""} [lindex $entry 1]]]
+      }
+    }
+    close $stream
+    line [format "  scheduled groups   %d: gates joined one level late, registers one level early" [llength $scheduled]]
+    line [format "    %-5s %-46s %5s %8s %8s %8s %8s %8s %8s" when group regs offset reg_ns setup_in setup_out hold_in hold_out]
+    set weighted 0.0
+    foreach group $scheduled {
+      lassign $group when gate
+      set members {}
+      dict for {pin entry} $registers {
+        if {$when eq "late" && [string map {\\ ""} [lindex $entry 3]] eq $gate} {
+          lappend members $pin
+        } elseif {$when eq "early" && [string match $gate [string map {\\ ""} [lindex $entry 2]]]} {
+          lappend members $pin
+        }
+      }
+      if {![llength $members]} {
+        fail "scheduled group $gate has no register"
+      }
+      set offsets [lmap pin $members {expr {[dict get $times $pin] - $mean}}]
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set weighted [expr {$weighted + [llength $members] * $offset}]
+      set worst [dict create setup_in 1e9 setup_out 1e9 hold_in 1e9 hold_out 1e9]
+      set capturing_cells [expr {$when eq "late" ? [list [dict get $gate_objects $gate]] : {}}]
+      foreach pin $members {
+        lappend capturing_cells [[dict get $sinks $pin] instance]
+      }
+      foreach instance $capturing_cells {
+        foreach data [get_pins -of_objects $instance -filter "direction == input"] {
+          if {[get_property $data is_register_clock]} continue
+          foreach {key property} {setup_in slack_max hold_in slack_min} {
+            set slack [get_property $data $property]
+            if {$slack ne "" && $slack < [dict get $worst $key]} { dict set worst $key $slack }
+          }
+        }
+      }
+      foreach pin $members {
+        set instance [[dict get $sinks $pin] instance]
+        foreach data [get_pins -of_objects $instance -filter "direction == output"] {
+          foreach {key property} {setup_out slack_max hold_out slack_min} {
+            set slack [get_property $data $property]
+            if {$slack ne "" && $slack < [dict get $worst $key]} { dict set worst $key $slack }
+          }
+        }
+      }
+      line [format "    %-5s %-46s %5d %+8.3f %8.2f %8.3f %8.3f %8.3f %8.3f" $when $gate [llength $members] $offset \
+        [expr {[llength $members] * $offset}] {*}[dict values $worst]]
+    }
+    line [format "  schedule shift     %+.4f ns of the mean arrival from the scheduled groups (%.2f register-ns over %d registers)" \
+      [expr {$weighted / [dict size $registers]}] $weighted [dict size $registers]]
   }
 
   # Tree
