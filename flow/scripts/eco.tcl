@@ -3,9 +3,9 @@
 # finishing steps read, and then timed with the same extraction and corner
 # scaling as sign-off. The copy is written first because extraction drops
 # the router's patch wires (Metal2 to Metal4 minimum-area fixes). Only a
-# miss, functional setup under ACU_ECO_SETUP_TARGET or hold under
-# ACU_ECO_HOLD_MARGIN starts the repair, which runs in a session of its own
-# (eco_repair.tcl).
+# miss, functional setup under ACU_ECO_SETUP_TARGET, hold under
+# ACU_ECO_HOLD_MARGIN or a violation that the router left starts the repair,
+# which runs in a session of its own (eco_repair.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -23,8 +23,10 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max
 
 lassign $figures setup hold slew capacitance bank functional
+set route_nets [acu_route_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+utl::info FLW 969 "[llength $route_nets] signal nets in the router's remaining violations"
 if {$setup < 0 || $functional < $::env(ACU_ECO_SETUP_TARGET) || $hold < $::env(ACU_ECO_HOLD_MARGIN)
-    || $slew + $capacitance + $bank > 0} {
+    || $slew + $capacitance + $bank > 0 || [llength $route_nets] > 0} {
   set marker [open $::env(RESULTS_DIR)/5_eco.repair w]
   puts $marker $figures
   close $marker

@@ -157,3 +157,25 @@ proc acu_trim_hold_cells {target floor} {
   }
   return $changed
 }
+
+# Signal nets in the detailed router's last report
+# The router can end its iterations with a few violations left, all on
+# nets that it could not move off a strap or each other. The ECO stage
+# removes those nets' wires and routes them again.
+proc acu_route_violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $stream
+  return $names
+}

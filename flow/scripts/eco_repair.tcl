@@ -90,6 +90,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Nets that the router left in violation are routed again
+foreach name [acu_route_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental -allow_congestion
 
 # Route and antennas
