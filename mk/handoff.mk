@@ -8,7 +8,7 @@ HANDOFF_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func := $(CURDIR)/flow/constraints/func.sdc $(SDC_FILE)
-HANDOFF_SDC_shift := $(CURDIR)/flow/constraints/shift.sdc
+HANDOFF_SDC_shift := $(CURDIR)/flow/constraints/$(if $(GRADE),$(GRADE)_shift,shift).sdc
 
 HANDOFF_NAME := agnomen_acu
 HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
@@ -29,7 +29,7 @@ handoff: handoff-gds handoff-views handoff-check-lef handoff-liberty handoff-sdc
 	@commit=$$(git rev-parse HEAD) && \
 	database=$$(sha256sum < $(HANDOFF_ODB) | cut -d' ' -f1) && \
 	layout=$$(sha256sum < $(HANDOFF_GDS) | cut -d' ' -f1) && \
-	{ echo "design $(HANDOFF_NAME), revision $(if $(filter eco1,$(BUILD_NAME)),final with ECO 1,$(if $(filter eco2,$(BUILD_NAME)),final with ECOs 1 and 2,$(REV)))"; \
+	{ echo "design $(HANDOFF_NAME), revision $(if $(filter eco1,$(BUILD_NAME)),final with ECO 1,$(if $(filter eco2,$(BUILD_NAME)),final with ECOs 1 and 2,$(if $(filter grade160,$(REV)),3 as the 160 MHz grade,$(REV))))"; \
 	  echo "commit $$commit$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	  echo "database $(call repository_path,$(HANDOFF_ODB)) sha256 $$database"; \
 	  echo "stage hash $$(cat $(HANDOFF_ODB).hash 2>/dev/null || echo none)"; \

@@ -1,7 +1,8 @@
 # Failing setup endpoints of one database, grouped by path class
 # One corner per session (CORNERS on the command line), with the SPEF of that
-# corner when one is given and placement estimates otherwise, and the SDC
-# files of the functional mode read afresh, as sign-off reads them.
+# corner when one is given and the flow's estimates otherwise (global route's
+# on its database), and the SDC files of the functional mode read afresh, as
+# sign-off reads them.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,7 +11,11 @@ if {[info exists ::env(ACU_CLASS_SPEF)] && $::env(ACU_CLASS_SPEF) ne ""} {
   read_spef $::env(ACU_CLASS_SPEF)
 } else {
   source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
+  if {[string match 5_1_grt* [file tail $::env(ACU_CLASS_ODB)]]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 # Clocks stay ideal on a database from before the tree (2_* and 3_*)
 set tree_built [expr {![regexp {^[23]_} [file tail $::env(ACU_CLASS_ODB)]]}]
@@ -107,4 +112,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 line [format "read cycle from the banks %9.3f" $read_worst]
 line [format "entry cycle to A_MEN      %9.3f" $entry_worst]
+
+# Ordering loop
+# The tracker's read, test and update in one cycle, at the head copy (its
+# load enable at a gate, or at its data input behind a multiplexer), the
+# stall queue's entry gates and the outstanding counts
+set loop [dict create {head copy} 1e9 {head gate} 1e9 {entry gates} 1e9 {down counts} 1e9]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![string match u_order/* $name]} continue
+  foreach {label pattern pin_name} {
+    {head copy}   {\.head_(id|action)\[} D
+    {head gate}   {u_head_gate/u_gate$} GATE
+    {entry gates} {gen_entry\[[0-9]+\]\.u_gate/u_gate$} GATE
+    {down counts} {\.down_count\[} D
+  } {
+    if {![regexp $pattern $name]} continue
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < [dict get $loop $label]} {
+      dict set loop $label $slack
+    }
+  }
+}
+dict for {label slack} $loop {
+  if {$slack < 1e8} {
+    line [format "ordering loop, %-11s %9.3f" $label $slack]
+  } else {
+    line [format "ordering loop, %-11s      none" $label]
+  }
+}
 close $report
