@@ -376,12 +376,29 @@ set cluster_boxes {}
 set used_spares {}
 set spare_count 0
 set cells {}
+set over_banks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
   set box [$inst getBBox]
   if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
-    lappend cells [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Global placement can leave a cell over a bank until legalization moves
+    # it off, so such a cell has no place to judge here
+    set over 0
+    foreach bank $::banks {
+      lassign $bank bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        set over 1
+      }
+    }
+    if {$over} {
+      lappend over_banks [$inst getName]
+      continue
+    }
+    lappend cells [list [$inst getName] $x $y]
     continue
   }
   incr spare_count
@@ -437,6 +454,7 @@ dict for {cluster kinds} $cluster_kinds {
 }
 puts "Spares: [dict size $cluster_kinds] clusters, $spare_count cells, [llength $used_spares] used by an ECO\
   [lsort $used_spares]"
+puts "Cells over a bank before legalization, not judged for spare reach: [llength $over_banks] [lsort $over_banks]"
 if {[llength $used_spares] != $::env(ACU_SPARE_USED)} {
   fail "[llength $used_spares] spares are used, $::env(ACU_SPARE_USED) expected"
 }
