@@ -19,3 +19,11 @@ sdc = ["flow/constraints/grade160_shift.sdc"]
 synth = "build/eco2/results/1_2_yosys.v"
 odb = "build/grade160/results/6_final.odb"
 gds = "build/grade160/results/6_final.gds"
+
+# A functional change planted in the grade's copy must fail the proof
+# against revision 3. The copy is synthesized again and its netlist stands
+# in for the layout, which equiv compares register by register.
+[[fault]]
+patch = "tests/grade160/faults/fixed_burst_length.patch"
+build = "make synth REV=grade160 && cp build/grade160/results/1_synth.odb build/grade160/results/6_final.odb"
+fails = "equiv"
