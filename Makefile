@@ -54,7 +54,7 @@ TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
 # Settings given on the command line count too, except those that name
 # only where results and reports go
 LOCATION_VARIABLES := REV BUILD_NAME NUM_CORES CHECK_ODB BASE_ODB FINAL_ODB CLOCK_ODB CLOCK_SCHEDULE PLACED_CLOCK_ODB \
-	CLASS_ODB CLASS_SDCS CLASS_SIGNOFF \
+	CLASS_ODB CLASS_SDCS CLASS_SIGNOFF CLASS_SLACK \
 	POWER_ODB POWER_TABLE ACTIVITY \
 	HANDOFF_ODB HANDOFF_GDS HANDOFF_DIR HANDOFF_THREADS HANDOFF_RCX_RULES SCAN_ODB \
 	SIGNOFF_JOBS SIGNOFF_RELEASE
@@ -235,6 +235,8 @@ CLASS_ODB ?= $(RESULTS)/6_final.odb
 CLASS_SDCS ?= $(CURDIR)/flow/constraints/func.sdc $(SDC_FILE)
 CLASS_SIGNOFF ?= build/so_$(BUILD_NAME)
 CLASS_CORNERS := slow,slow_1p08V_125C fast,fast_1p32V_m40C
+# Endpoints under this slack are counted by class, the failing ones apart
+CLASS_SLACK ?= 0.0
 report-path-classes:
 ifeq ($(CLASS_SIGNOFF),)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_path_classes.tcl ACU_CLASS_ODB=$(abspath $(CLASS_ODB)) \
@@ -243,7 +245,7 @@ ifeq ($(CLASS_SIGNOFF),)
 else
 	$(foreach entry,$(CLASS_CORNERS),$(ORFS) run CORNERS=$(call bank_field,1,$(entry)) LAYER_PARASITICS_FILE= \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/report_path_classes.tcl ACU_CLASS_ODB=$(abspath $(CLASS_ODB)) \
-		"ACU_CLASS_SDCS=$(CLASS_SDCS)" \
+		"ACU_CLASS_SDCS=$(CLASS_SDCS)" ACU_CLASS_SLACK=$(CLASS_SLACK) \
 		ACU_CLASS_SPEF=$(abspath $(CLASS_SIGNOFF))/parasitics/$(call bank_field,2,$(entry)).spef \
 		ACU_CLASS_REPORT=$(BUILD_DIR)/reports/path_classes_$(call bank_field,1,$(entry)).txt \
 		RUN_LOG_NAME_STEM=path_classes_$(call bank_field,1,$(entry)) &&) true
@@ -254,6 +256,16 @@ image:
 		ACU_IMAGE_RECTS=$(BUILD_DIR)/reports/placement_rects.txt RUN_LOG_NAME_STEM=save_image
 	klayout -zz -rd rects=$(BUILD_DIR)/reports/placement_rects.txt \
 		-rd image=$(BUILD_DIR)/reports/placement.png -r $(FLOW_SCRIPTS)/placement_image.py
+
+# Registers of the routed database by clock arrival against the mean, in
+# bins of 0.1 ns (dark blue more than 0.15 ns early, grey within 0.05 ns,
+# dark red more than 0.15 ns late)
+.PHONY: clock-picture
+clock-picture:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_image.tcl ACU_IMAGE_ODB=$(RESULTS)/6_final.odb \
+		ACU_IMAGE_RECTS=$(BUILD_DIR)/reports/clock_rects.txt RUN_LOG_NAME_STEM=clock_image
+	klayout -zz -rd rects=$(BUILD_DIR)/reports/clock_rects.txt \
+		-rd image=runs/clock_$(BUILD_NAME).png -r $(FLOW_SCRIPTS)/placement_image.py
 
 # Pictures for runs/: the routed layout by unit, and the flow's own congestion
 # map of the routed database scaled down

@@ -9,6 +9,7 @@ colors = {
     "wbuf": 0x1f77b4, "walk": 0xd62728, "order": 0x2ca02c, "resolve": 0x9467bd,
     "slot": 0xff7f0e, "response": 0x17becf, "slice": 0x8c564b, "ahb": 0xe377c2,
     "rewired": 0x1f3fff, "spare": 0x008080, "new": 0xff0000,
+    "early2": 0x08306b, "early": 0x4292c6, "mean": 0xb0b0b0, "late": 0xef6548, "late2": 0x990000,
 }
 outlined = {"die", "core", "soft", "hard"}
 

@@ -47,6 +47,7 @@ set classes {
   {downstream B slice}    {^u_slice_m_b/}
   {downstream R slice}    {^u_slice_m_r/}
   {walk entry}            {^u_walk_entry/}
+  {slot read words}       {^gen_slot\[[0-9]+\]\.u_region_slot/word_q}
   {operand copies}        {^gen_slot\[[0-9]+\]\.u_region_slot/}
   {resolve}               {^u_resolve/}
   {footprint}             {^u_footprint/}
@@ -74,27 +75,36 @@ proc line {text} {
 line [format "setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# One path for each failing endpoint
+# One path for each endpoint under ACU_CLASS_SLACK (0 by default, the
+# failing endpoints), counted by class with the failing ones apart
+set limit [expr {[info exists ::env(ACU_CLASS_SLACK)] ? $::env(ACU_CLASS_SLACK) : 0.0}]
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0.0 -sort_by_slack]
+  -slack_max $limit -sort_by_slack]
 set count [dict create]
+set failing [dict create]
 set worst [dict create]
 set example [dict create]
+set failing_total 0
 foreach path $paths {
   set endpoint [get_full_name [get_property $path endpoint]]
   set class [path_class $endpoint]
   dict incr count $class
+  if {[get_property $path slack] < 0} {
+    dict incr failing $class
+    incr failing_total
+  }
   if {![dict exists $worst $class]} {
     dict set worst $class [get_property $path slack]
     dict set example $class "[get_full_name [get_property $path startpoint]] -> $endpoint"
   }
 }
-line "failing endpoints [llength $paths]"
-line [format "%-24s %6s %9s  %s" class count worst_ns "worst path"]
+line "failing endpoints $failing_total, endpoints under [format %.3f $limit] ns [llength $paths]"
+line [format "%-24s %6s %7s %9s  %s" class under failing worst_ns "worst path"]
 foreach class [lsort -command {apply {{a b} {
   expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}
 }}} [dict keys $count]] {
-  line [format "%-24s %6d %9.3f  %s" $class [dict get $count $class] [dict get $worst $class] \
+  line [format "%-24s %6d %7d %9.3f  %s" $class [dict get $count $class] \
+    [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}] [dict get $worst $class] \
     [dict get $example $class]]
 }
 
