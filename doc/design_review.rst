@@ -572,3 +572,134 @@ fell alone with the flag set.
      - low
      - The sentence is corrected.
      - Document only; a zero-delay simulation never takes the extra edge
+
+Release 1.4: the 160 MHz grade
+------------------------------
+
+The plan for the 160 MHz grade (revision 3 laid out afresh at 6.25 ns in
+release 1.3's outline, pins, macros and grid) was reviewed against the
+requirements, the 137 MHz limits, this specification, the constraints, the
+flow settings, the clock tree script and the run records, first at 150 MHz
+and then again on the 160 MHz figures. The first pass found G1 to G5 and the
+second H1 to H4, and the plan was changed for each. The findings are written
+here at 160 MHz, where the inside budgets are 2.95 and 3.35 ns, the one-period
+bounds 6.25 ns and the scan ports' budget 1.875 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets count from the mean clock arrival of all ``clk``
+       registers, so a group that the tree clocks early or late moves every
+       port path by its registers times its offset over all registers.
+       Late clock gates count as such a group, and an unchanged
+       ``ACU_LATE_GATE_SLACK`` of 1.0 ns would take far more gates at a
+       shorter period. Port registers could then drift past sign-off's
+       0.5 ns from the mean.
+     - high
+     - Every scheduled group (late gates, early registers) is listed with
+       its register count, offset and register-ns, and the shift of the
+       mean is reported. ``ACU_LATE_GATE_SLACK`` is derived again for
+       6.25 ns (-0.02 ns keeps the 137 MHz selection). The first case, the
+       downstream AW slice, is closed by clocking the slices' valid, filled
+       and ready registers early.
+     - The grade's schedule table (specification, "160 MHz grade"), the
+       clock report's scheduled groups, sign-off's port budgets and port
+       skew on the grade
+   * - G2
+     - Both SDC modes kept ``set_max_delay 7.3`` on the ``clk``/``hclk``
+       crossings and on ``rst_n``. At a shorter period two consecutive Gray
+       steps of ``write_gray`` can be skewed past one write interval, and
+       the read side can see 15 entries waiting.
+     - high
+     - The grade's SDC sets the crossing and ``rst_n`` bounds from the
+       clock's period (6.25 ns), in both modes, and the functional-mode
+       scan ports at 30% of it (1.875 ns).
+     - Sign-off's sdc, constrained and exceptions checks of the grade in
+       both modes; the early run in CI
+   * - G3
+     - Mapping for delay was offered as a lever, but ABC already maps
+       against the period, and the region read-back is a chain of ten
+       ``a21o`` cells kept by hierarchical synthesis.
+     - medium
+     - Mapping dropped as a lever. The grade's timing patch splits the
+       read-back into two five-slot chains joined by one OR.
+     - The configuration class in the grade's run record, first timing to
+       sign-off
+   * - G4
+     - Every build reads flow/config.mk, and the grade's levers sat there
+       and in shared scripts, so a grade-only line changes the 137 MHz
+       stage hashes. The routed ECO target was chosen by revision.
+     - medium
+     - The grade's settings are in flow/grade160.mk, read only for build
+       ``grade160``, with its own ECO target and thread count. Shared
+       scripts take the grade's options as variables whose defaults keep
+       the 137 MHz behaviour, and no script is copied.
+     - ``make signoff-compare-1.3`` in ``make signoff``: each 137 MHz
+       level's routed DEF against release 1.3's (seen to fail on run R12's
+       final revision); their sign-off figures within the record
+   * - G5
+     - An RTL-to-RTL equivalence run of the project's own would copy a
+       sign-off check.
+     - low
+     - The grade's configuration names revision 3's synthesized netlist as
+       ``files.synth``, so sign-off's ``equiv`` proves the grade against
+       revision 3 and ``rtl`` against the grade's sources.
+     - Sign-off ``equiv`` and ``rtl`` on the grade, and its fault
+       ``fixed_burst_length``, a planted change that ``equiv`` must fail
+   * - H1
+     - The tracker's worst endpoint at 6.25 ns is the head copy's gate
+       (-0.235 ns on release 1.3's final). ``head_id`` decides the load
+       enable of the gate that clocks ``head_id`` itself, so no clock
+       offset moves the path, and the loop moved between -0.07 and
+       -0.56 ns across placements with no logic change.
+     - high
+     - The timing patch looks up ``pass_ok``, ``local_ok`` and the decode
+       for the E4 ID and for ``head_id`` apart and lets the queue's empty
+       state choose after the lookup, and loads the head copy through a
+       multiplexer in place of its gate. One cycle, every register kept.
+       The loop was a go at the first placement (head copy +0.496 ns,
+       entry gates +0.855 ns, counts +0.160 ns).
+     - The ordering loop lines of the path class report at first
+       placement and sign-off, in the grade's run record; sign-off
+       ``equiv`` on the patched tracker
+   * - H2
+     - ``e1_data`` fails as a capture (cache, prot, qos, -0.33 ns) and as
+       the launch of the operand copies (-0.23 ns), so one gate can't be
+       clocked both later and earlier. Clocking E0 later for
+       ``s_axi_arvalid`` would cost every path that E0 launches.
+     - high
+     - The timing patch gives cache, prot and qos a clock gate of their own,
+       which the tree can join late. The upstream AR class is left to the
+       slice itself and to the repair.
+     - The walk entry, operand copy and upstream AR classes in the grade's
+       run record
+   * - H3
+     - A lead cut by 0.25 to 0.3 ns leaves bank pins near -0.17 ns of hold
+       slow and -0.10 ns fast, and a small delay cell at a pin sharpens the
+       edge and raises the pin's own hold requirement.
+     - medium
+     - The lead is 0.15 ns, and the flow's hold repair, with both corners
+       loaded, sizes each delay cell at its pin. In the grade's first
+       signed-off layout 47 cells sit on data and address inputs (9 to 11
+       per slot pair, none on an enable or at the context bank).
+       ``make report-bank-pins`` gives the worst hold and the delay cells
+       in front of the inputs per channel.
+     - ``make report-bank-pins`` and sign-off hold at every bank input at
+       both corners; the count per channel in the grade's run record
+   * - H4
+     - The late offsets that the deficits of release 1.3's layout call for
+       move the mean of about 8,500 registers by 0.036 ns, past 0.02 ns,
+       and the plan named no early group to balance them.
+     - medium
+     - The schedule table gives each group's register-ns and the shift of
+       the mean, which must stay within 0.02 ns, or the real shift is
+       charged to every port budget.
+     - The grade's schedule table and clock report, sign-off's port budgets
+       and port skew on the grade

@@ -103,6 +103,17 @@ from the mean and the range of the port registers' arrivals.
      - 0.172
      - 0.140
 
+The 160 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The 160 MHz grade is a second mask set of revision 3 for a faster bin. It
+has the final revision's outline, pins, west pin order and LEF abstract, so
+it drops into the same place on the chip, and only ``clk`` changes, to
+160 MHz (6.25 ns). The port budgets outside the block stay as they are in
+nanoseconds, and ``hclk`` and scan shift are unchanged. The grade's function
+is revision 3's, and its ID register reads revision 3, so software needs no
+way to tell the grades apart.
+
 Resets
 ------
 
@@ -377,6 +388,8 @@ from its final database, ``build/REV/results/6_final.odb`` and its GDS, into
 ``build/REV/handoff``.
 ``make handoff REV=final BUILD_NAME=eco1`` writes those of ECO 1 into
 ``build/eco1/handoff``, and ``BUILD_NAME=eco2`` those of ECO 2.
+``make handoff REV=grade160`` writes those of the 160 MHz grade into
+``build/grade160/handoff``, with its own SDC of each mode.
 ``HANDOFF_DIR`` sends them to another folder, and ``HANDOFF_ODB`` and
 ``HANDOFF_GDS`` name another database.
 Views of an earlier run in the folder are deleted first.

@@ -1419,6 +1419,159 @@ Flow buffers are left out of utilization by its definition, and with them the
 first placement reaches 50.88% in the base and 55.32% in the final revision.
 The outline, pins, macro placement and power grid therefore stay as frozen.
 
+160 MHz grade
+-------------
+
+The 160 MHz grade (level ``agnomen_acu_160``) is revision 3 laid out afresh in
+the final revision's outline, pins, pin order, macro placement, power grid and
+spare grid. Its function is revision 3's, so the ID register reads revision 3
+and software cannot tell the grades apart. The sources are the ones that
+``make eco2-copy`` writes, with one timing-only patch of the grade's own
+(grade/grade160.patch) applied after the two ECO patches. The patch keeps every
+register, the check latency, the walk stages and the single-cycle ordering
+loop, and sign-off proves the grade's netlist against revision 3's
+synthesized netlist.
+
+**Budgets.**
+Only ``clk`` changes. The port delays stay in nanoseconds, because the
+switch's and the fabric's own paths do not shrink with our clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 137 MHz
+     - 160 MHz
+   * - ``clk`` period
+     - 7.3 ns
+     - 6.25 ns
+   * - setup uncertainty (3%)
+     - 0.219 ns
+     - 0.1875 ns
+   * - upstream AXI4 inside the block
+     - 4.0 ns
+     - 2.95 ns
+   * - downstream AXI4 inside the block
+     - 4.4 ns
+     - 3.35 ns
+   * - scan ports in functional mode (30% of the period)
+     - 2.19 ns
+     - 1.875 ns
+   * - ``clk``/``hclk`` crossings and ``rst_n``
+     - 7.3 ns
+     - 6.25 ns
+
+The one-period bounds are taken from the clock's period in the grade's SDC,
+and the shift mode keeps the functional period for them as at 137 MHz.
+
+**Timing patch.**
+Each change answers a path class of release 1.3's final revision timed at
+6.25 ns (run record "160 MHz grade").
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - class at 6.25 ns on release 1.3's final
+   * - ``u_order``
+     - ``pass_ok``, ``local_ok`` and the ID decode are looked up for the E4
+       ID and for ``head_id`` apart, and the queue's empty state chooses
+       after the lookup. The head copy loads through a multiplexer in place
+       of ``u_head_gate``. A down count's next value is chosen by its
+       decrement, which is equal while its gate is open.
+     - head gate -0.235 ns, entry gates -0.185 ns, counts -0.179 ns
+   * - ``u_quarantine``
+     - The next counts are made for both values of ``count_valid``, which
+       picks last, and the group decode no longer waits for it.
+     - group counts -0.399 ns (200 endpoints)
+   * - top level
+     - The region read-back runs as two five-slot chains joined by one OR.
+     - read-back -0.305 ns
+   * - ``u_walk_entry``
+     - E1's cache, prot and qos bits have a clock gate of their own
+       (``u_e1_attribute_gate``), which the tree can clock late.
+     - ``e1_data`` capture -0.326 ns
+
+**Ordering loop.**
+With the head copy behind a multiplexer the loop runs from ``head_id``
+through the count lookup and the exit test back to ``head_id``'s own data
+input, one register on one clock branch. It therefore has the whole period
+less the setup uncertainty, the flop's setup time and its clock-to-output
+time, about 6.25 - 0.19 - 0.2 - 0.45 = 5.4 ns, and no clock offset changes
+it. The entry gates and the down counts take the same lookup through the
+exit test. At the first placement of the grade (ideal clocks) the head copy
+had +0.496 ns, the entry gates +0.855 ns and the down counts +0.160 ns, so
+the one-cycle loop stays.
+
+**SRAM clock lead.**
+On release 1.3's final revision at 6.25 ns the read cycle from the banks
+kept +0.478 ns and the entry cycle to ``A_MEN`` -0.155 ns at a lead of about
+0.40 ns, so the read cycle keeps about 0.08 ns plus the lead and the entry
+cycle about 0.25 ns less it. The grade's lead is 0.15 ns
+(``ACU_SRAM_CLOCK_LEAD``). A smaller lead costs the bank inputs the same
+amount of hold, since their data now arrives later after the banks' edge.
+The flow's hold repair gives the data and address inputs delay cells where
+they need them, and ``make report-bank-pins`` gives the worst hold and the
+delay cells per channel. The grade's first signed-off layout has 9 to 11
+delay cells in front of each slot pair's inputs and none at the context
+bank, 47 in all and none on an enable, against two per slot pair at
+137 MHz, and its worst bank-input hold is +0.074 ns at the fast corner.
+
+**Clock schedule.**
+Port budgets count from the mean clock arrival of all ``clk`` registers, so
+every group that the tree clocks early or late moves every port path by its
+registers times its offset over all registers. The grade's tree joins these
+groups one level away from the others (``ACU_LATE_GATES``,
+``ACU_EARLY_REGISTERS`` and ``ACU_LATE_GATE_SLACK`` in flow/grade160.mk), and
+``make report-clock`` lists each with its measured offset and its setup and
+hold on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - offset
+     - reason
+   * - operand gates of the ten slots, late
+     - 420
+     - one level
+     - ``last_q`` captures the footprint's carry chain from E1 (-0.29 ns at
+       global route) and launches with 3 ns to spare
+   * - ``u_cfg/u_response_gate``, late
+     - 49
+     - one level
+     - the read data captures the two read-back chains, and launches only
+       towards the AHB-Lite side under the crossing bound
+   * - ``u_e1_attribute_gate``, late
+     - 11
+     - one level
+     - cache, prot and qos capture late in E1 and launch with 3 ns to spare
+   * - slices' ``valid``, ``filled`` and ``ready``, early
+     - 42
+     - one level
+     - their input hold is met without delay cells on the AXI4 valid and
+       ready nets, which also feed the entry gates' enables
+
+The late gates of the 137 MHz tree are those whose enable has under
+``ACU_LATE_GATE_SLACK`` with ideal clocks. The period is 1.05 ns shorter and
+the uncertainty 0.0315 ns smaller, so the same selection is -0.02 ns here,
+and the grade's patched tracker leaves no gate under it.
+The schedule moves the mean by registers times offset over the 8,520
+``clk`` registers, which must stay within 0.02 ns, or the real shift is
+charged to every port budget. In the grade's first signed-off layout the
+late groups sit +0.10 to +0.36 ns after the mean and the early ones about
+0.20 ns before it, and the mean moves by +0.011 ns.
+
+**Test controls in the flow.**
+The scan enable reaches every flop. In functional mode sign-off holds it and
+``test_mode`` low, and at 6.25 ns its 1.875 ns budget to 8,500 flops is more
+than the repair can meet (-0.47 ns after the first repair of the grade's
+first trial). The grade's flow therefore repairs setup with both controls
+low and hold with both free (``ACU_FUNCTIONAL_SETUP``), so that shift paths
+keep their hold repair.
+
 Model checking
 --------------
 

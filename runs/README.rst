@@ -31,6 +31,67 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - 160 MHz grade, trial D (README figures for the grade)
+     - revision 3 with grade/grade160.patch (11dbe84)
+     - GDS in a working build, stage hashes of d681d1c; sign-off:
+       SIGNOFF PASS (30 checks), own checks pass after the floorplan check
+       learned to leave out cells over a bank at global placement
+     - +0.151 (sign-off)
+     - 0.00
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 44,917 placed, 48,230 routed
+     - 53.98%
+     - runs/grade160.rst
+   * - 160 MHz grade, trial C (build g2)
+     - as trial D
+     - global route: the slices' control registers early
+     - -0.288 (global route, operand copies)
+     - -6.93
+     - +0.074
+     - 0
+     - —
+     - 44,917 placed
+     - 53.98%
+     - runs/grade160.rst
+   * - 160 MHz grade, trial B (first grade160 build)
+     - as trial D
+     - GDS; sign-off in a working build: 29 checks pass, record fails (no
+       row yet); -0.524 ns after the tree from a hold cell on
+       ``m_axi_awready``
+     - +0.087 (sign-off)
+     - 0.00
+     - +0.056 (sign-off)
+     - 0
+     - 0 after the ECO stage (5 left by the router)
+     - 44,917 placed, 48,581 routed
+     - 53.98%
+     - runs/grade160.rst
+   * - 160 MHz grade, trial A (build g0)
+     - revision 3 without the grade's patch
+     - routed (not signed off); first tree repaired with the test controls
+       free, then low
+     - +0.183 (routed, ECO stage check)
+     - 0.00
+     - +0.022 (routed, before the ECO stage)
+     - 0
+     - 2 (Metal4 spacing, left by the router)
+     - 43,999 placed, 47,392 routed
+     - —
+     - runs/grade160.rst
+   * - release 1.3's final at 6.25 ns
+     - 8393ad4 (the final revision)
+     - timing only: run R13's routed database with the grade's SDC and
+       sign-off's SPEF, one corner at a time
+     - -0.415
+     - -62.33
+     - +0.049
+     - —
+     - —
+     - —
+     - —
+     - runs/grade160.rst
    * - base, R13 (README figures)
      - 8393ad4
      - GDS with spares, whole sign-off from an empty folder at efaa5f3:

@@ -38,7 +38,11 @@ with the release bars (30, 30, 32 and 32 checks). The figures below come from
 run R13 (commit efaa5f3), recorded in runs/signoff.csv, unless the last
 column says otherwise. The previous releases
 are 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10) and 1.0 (f451a0a, run R7).
-The 160 MHz grade, release 1.4, is being built and has no results yet.
+The 160 MHz grade (release 1.4) is not yet signed off as a release: its
+first layout gave SIGNOFF PASS in a working build (trial D, whose stage
+hashes are those of commit d681d1c), and its column comes from that run
+(runs/grade160.rst); one `make signoff` from an empty folder must still
+rebuild it with the other four levels.
 Nothing stands in signoff/pending. RTL is frozen at 8393ad4, and the ECOs'
 changes are the patches eco/eco1.patch and eco/eco2.patch.
 Each release, with its runs, full tables and what it closed, is in
@@ -55,24 +59,24 @@ specification column's except where its cell gives its own.
 
 | target | specification | base | final | ECO 1 | ECO 2 | 160 MHz grade | from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 31 checks; 32 with the release bars | open | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
-| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | slow +0.6038 ns, 0.2 ps better than the final's +0.6036 ns | slow +0.6038 ns (equal) | open; target at least 0 at 6.25 ns, 0.1875 ns uncertainty | `signoff run` |
-| hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | fast +0.049 ns (equal) | fast +0.049 ns (equal) | open | `signoff run` |
-| setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | — | — | open | `signoff run` |
-| hold WNS, shift, slow / typ / fast | at least 0 | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | — | — | open | `signoff run` |
-| TNS; slew, capacitance, fanout, port buffers | 0; Liberty's and the SDC's limits, with the ECOs' port budgets (`irq` 10 ns on `hclk`) | 0 in every mode and corner; met | 0 in every mode and corner; met | met, port budgets included | met, port budgets included | open | `signoff run` |
-| checks, and W and R beats, per 1,000 cycles; check latency | 1,000, and 1,000 each; at most 6 cycles | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | open | bench, `+test=workload`; runs/signoff.csv for the ECOs |
-| cells after synthesis; placed, then routed | about 29,500 (32,000 final) | 32,305 (30,311 logic cells); 36,958, then 40,265, and 2,002 spares | 36,884 (34,608 logic cells); 41,702, then 44,962, and 2,002 spares | — | — | open | synthesis report, sign-off `size`, `3_place.odb`, `6_final.odb` |
+| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 30 checks, in a working build; not yet from an empty folder, release bars not run | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
+| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | slow +0.6038 ns, 0.2 ps better than the final's +0.6036 ns | slow +0.6038 ns (equal) | +0.151 / +1.226 / +1.759 ns at 6.25 ns | `signoff run` |
+| hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | fast +0.049 ns (equal) | fast +0.049 ns (equal) | +0.196 / +0.126 / +0.070 ns | `signoff run` |
+| setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | — | — | +3.207 / +4.403 / +5.079 ns | `signoff run` |
+| hold WNS, shift, slow / typ / fast | at least 0 | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | — | — | +0.196 / +0.126 / +0.070 ns | `signoff run` |
+| TNS; slew, capacitance, fanout, port buffers | 0; Liberty's and the SDC's limits, with the ECOs' port budgets (`irq` 10 ns on `hclk`) | 0 in every mode and corner; met | 0 in every mode and corner; met | met, port budgets included | met, port budgets included | 0 in every mode and corner; met | `signoff run` |
+| checks, and W and R beats, per 1,000 cycles; check latency | 1,000, and 1,000 each; at most 6 cycles | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6, on the RTL and the netlist | bench, `+test=workload`; runs/signoff.csv for the ECOs |
+| cells after synthesis; placed, then routed | about 29,500 (32,000 final) | 32,305 (30,311 logic cells); 36,958, then 40,265, and 2,002 spares | 36,884 (34,608 logic cells); 41,702, then 44,962, and 2,002 spares | — | — | 36,910; 44,917, then 48,230, and 2,002 spares | synthesis report, sign-off `size`, `3_place.odb`, `6_final.odb` |
 | ECO change: cells moved, removed, resized; added; nets rerouted | 0; ECO 1 at most 14, ECO 2 none; at most 33 and 13 | — | — | 0 moved; 14 added; 33 nets | 0, 0, 0; none added (3 spares taken); 13 nets | — (laid out afresh) | sign-off `frozen` |
-| utilization at first placement | 49% base, 53% final | 49.03%, 50.65% with the spares | 53.29%, 54.92% with the spares | — | — | open | `make check-floorplan` |
-| spare cells | a cluster of each kind within 150 um of every cell, reachable without crossing a bank | 91 clusters, farthest cell 138.1 um | same clusters, farthest cell 138.2 um | — | — | open | `make check-floorplan` |
-| outline, pins, macros, grid | 1.3:1 tall rectangle; AXI4 west in the committed order, the rest north | die 1,331.52 x 1,731.24 um, core 1,312.32 x 1,716.12 um; 612 west on Metal3, 120 north | same; `make compare-revisions` finds outline, pins, macros and grid identical | identical to the final revision, LEF abstract too | identical to the final revision, LEF abstract too | open; target release 1.3's outline | flow/outline.mk, `make check-floorplan`, hand-off pin order, `make compare-revisions`, LEF diff |
-| clock tree | fanout 8; clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the register mean | `clk` insertion 1.63 to 2.31 ns (mean 1.88), clock-pin slew 133 ps, port skew 0.265 ns | `clk` insertion 1.64 to 2.38 ns (mean 2.00), clock-pin slew 127 ps, port skew 0.377 ns | — | — | open | `make report-clock` (insertion), `signoff run` (slew, port skew) |
-| DRC, LVS, antennas; static IR drop | no marker, every pin on its net; at most 3% per rail | 0 markers, LVS and antennas pass; 0.08% | 0 markers, LVS and antennas pass; 0.09% | — | — | open | `signoff run` |
-| power on the workload (typical corner) | reported; the ECOs like for like | 50.52 mW | 50.63 mW | 51.16 mW | 51.16 mW | open | `signoff run` |
-| coverage; mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.6% and 98.2%; 90% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.6%; 93% | 100% and 98.6%; 93% | open | `signoff run` |
-| ECO tests | flood fails on the final revision, irq on ECO 1; faults in the changed logic caught | — | flood fails | flood passes, irq fails; 3 of 3 faults | both pass; 4 of 4 faults | open | `tests/eco1/run_frozen.sh`, `tests/eco2/run_eco1.sh`, sign-off `bench` |
-| ID | revision 0, 1, 2, 3 | — | 0x4143011A | 0x4143012A | 0x4143013A | open | bench, `+revision` |
+| utilization at first placement | 49% base, 53% final | 49.03%, 50.65% with the spares | 53.29%, 54.92% with the spares | — | — | 53.98%, 55.60% with the spares | `make check-floorplan` |
+| spare cells | a cluster of each kind within 150 um of every cell, reachable without crossing a bank | 91 clusters, farthest cell 138.1 um | same clusters, farthest cell 138.2 um | — | — | same clusters, farthest cell 137.0 um in the routed layout | `make check-floorplan` |
+| outline, pins, macros, grid | 1.3:1 tall rectangle; AXI4 west in the committed order, the rest north | die 1,331.52 x 1,731.24 um, core 1,312.32 x 1,716.12 um; 612 west on Metal3, 120 north | same; `make compare-revisions` finds outline, pins, macros and grid identical | identical to the final revision, LEF abstract too | identical to the final revision, LEF abstract too | identical to the final revision, LEF abstract too | flow/outline.mk, `make check-floorplan`, hand-off pin order, `make compare-revisions`, LEF diff |
+| clock tree | fanout 8; clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the register mean | `clk` insertion 1.63 to 2.31 ns (mean 1.88), clock-pin slew 133 ps, port skew 0.265 ns | `clk` insertion 1.64 to 2.38 ns (mean 2.00), clock-pin slew 127 ps, port skew 0.377 ns | — | — | `clk` insertion 1.62 to 2.33 ns (mean 1.96), clock-pin slew 134 ps, port skew 0.358 ns; scheduled groups move the mean by +0.011 ns | `make report-clock` (insertion), `signoff run` (slew, port skew) |
+| DRC, LVS, antennas; static IR drop | no marker, every pin on its net; at most 3% per rail | 0 markers, LVS and antennas pass; 0.08% | 0 markers, LVS and antennas pass; 0.09% | — | — | 0 markers, LVS and antennas pass; 0.10% | `signoff run` |
+| power on the workload (typical corner) | reported; the ECOs like for like | 50.52 mW | 50.63 mW | 51.16 mW | 51.16 mW | 58.67 mW (59.1 expected from the final at 160 MHz); clock tree 7.28 mW of 8.28 allowed | `signoff run` |
+| coverage; mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.6% and 98.2%; 90% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.6%; 93% | 100% and 98.6%; 93% | 100% and 98.7%; 90% and 95% | `signoff run` |
+| ECO tests | flood fails on the final revision, irq on ECO 1; faults in the changed logic caught | — | flood fails | flood passes, irq fails; 3 of 3 faults | both pass; 4 of 4 faults | planted change fails `equiv` | `tests/eco1/run_frozen.sh`, `tests/eco2/run_eco1.sh`, sign-off `bench` |
+| ID | revision 0, 1, 2, 3 | — | 0x4143011A | 0x4143012A | 0x4143013A | 0x4143013A (revision 3) | bench, `+revision` |
 
 Cell counts leave out the 11 macros and the fillers, and count the 2,002
 spare cells apart. Region slots (10), scan chains, global-route overflow,
@@ -122,8 +126,16 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 - Placed cells are about 25% over the plan's first estimate, in the ordering
   tracker and the W holding buffer; the specification gives the corrected
   plan ("Cell count").
-- The 160 MHz grade (release 1.4) is not yet signed off: it is being built
-  and has no results yet.
+- The 160 MHz grade (release 1.4) is not yet signed off as a release. Its
+  layout passed sign-off in a working build, but the clean `make signoff`
+  of all five levels, with the 137 MHz levels compared to release 1.3's
+  DEF, and the release bars have not been run. Four mutants survive on the
+  grade: the footprint carry bit and the drop synchronizer's reset as on the
+  final revision, a write pointer bit of the tracker's shadow queue, and a
+  quarantine group decode stuck at 1 that only a clear of one group in the
+  same cycle as another group's fault shows. The testbench is locked, so no
+  test was added for them, and whether a port shows the last two has not
+  been worked out.
 
 What is closed, with the run that closed each item, is in
 [runs/releases.rst](runs/releases.rst) ("Closed as of release 1.3").
