@@ -687,8 +687,9 @@ bounds 6.25 ns and the scan ports' budget 1.875 ns.
      - medium
      - The lead is 0.15 ns, and the flow's hold repair, with both corners
        loaded, sizes each delay cell at its pin. In the grade's first
-       signed-off layout 47 cells sit on data and address inputs (9 to 11
-       per slot pair, none on an enable or at the context bank).
+       signed-off layout 47 cells sit on write-data inputs (9 to 11 per
+       slot pair, each shared by the pair's banks, none on an address or
+       enable or at the context bank).
        ``make report-bank-pins`` gives the worst hold and the delay cells
        in front of the inputs per channel.
      - ``make report-bank-pins`` and sign-off hold at every bank input at

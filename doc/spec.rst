@@ -1497,9 +1497,9 @@ Each change answers a path class of release 1.3's final revision timed at
 With the head copy behind a multiplexer the loop runs from ``head_id``
 through the count lookup and the exit test back to ``head_id``'s own data
 input, one register on one clock branch. It therefore has the whole period
-less the setup uncertainty, the flop's setup time and its clock-to-output
-time, about 6.25 - 0.19 - 0.2 - 0.45 = 5.4 ns, and no clock offset changes
-it. The entry gates and the down counts take the same lookup through the
+less the setup uncertainty and the scan flop's setup and clock-to-output
+times at the slow corner, about 6.25 - 0.19 - 0.31 - 0.48 = 5.3 ns, and no
+clock offset changes it. The entry gates and the down counts take the same lookup through the
 exit test. At the first placement of the grade (ideal clocks) the head copy
 had +0.496 ns, the entry gates +0.855 ns and the down counts +0.160 ns, so
 the one-cycle loop stays.
@@ -1515,8 +1515,9 @@ The flow's hold repair gives the data and address inputs delay cells where
 they need them, and ``make report-bank-pins`` gives the worst hold and the
 delay cells per channel. The grade's first signed-off layout has 9 to 11
 delay cells in front of each slot pair's inputs and none at the context
-bank, 47 in all and none on an enable, against two per slot pair at
-137 MHz, and its worst bank-input hold is +0.074 ns at the fast corner.
+bank, 47 in all, every one on write data (``A_DIN``) and shared by the
+pair's two banks, against two per slot pair at 137 MHz. Its worst
+bank-input hold is +0.074 ns at the fast corner.
 
 **Clock schedule.**
 Port budgets count from the mean clock arrival of all ``clk`` registers, so

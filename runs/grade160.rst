@@ -344,9 +344,9 @@ delay cells in front of the inputs, per channel:
      - +0.966 / +0.341
 
 The bank clocks lead the registers' mean by 0.017 to 0.314 ns (0.158 ns on
-average) in the routed tree. The 47 delay cells sit on data and address
-inputs, none on an enable, far below the 600 inputs that the plan allowed
-for.
+average) in the routed tree. The 47 delay cells all sit on write-data
+inputs (``A_DIN``), each in front of both banks of a pair, and none on an
+address or an enable, far below the 600 inputs that the plan allowed for.
 
 Figures beside release 1.3's final revision
 -------------------------------------------
