@@ -146,11 +146,12 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | bench, coverage, mutants and the four-state check of both revisions and of both ECOs' patched copies, ECO 1's flood and ID tests on the frozen RTL, ECO 2's irq test on ECO 1, the base flow through global placement with its checks (the spare checks among them), and early sign-off |
+| `make ci` | bench, coverage, mutants and the four-state check of both revisions, of both ECOs' patched copies and of the 160 MHz grade's copy, ECO 1's flood and ID tests on the frozen RTL, ECO 2's irq test on ECO 1, the base flow through global placement with its checks (the spare checks among them), and early sign-off of the base's placement and the grade's floorplan |
 | `make final REV=base` | the layout of one revision to GDS in build/REV, stage by stage (synth, floorplan, gpl, place, cts, grt, route, eco, final), each skipped while its inputs are unchanged |
-| `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database and ECO 2 on ECO 1's, `signoff run --record` on all four, and the project's own checks: four-state, scan shift, floorplan with the spares' reach, clock tree, clock power, hand-off views, the revision compares (release 1.2's base among them) and both ECOs' LEF against the final revision's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
+| `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database and ECO 2 on ECO 1's, the 160 MHz grade once the base is done, `signoff run --record` on all five, and the project's own checks: four-state, scan shift, floorplan with the spares' reach, clock tree, clock power, hand-off views, the revision compares (release 1.2's base among them), the ECOs' and the grade's LEF against the final revision's, and each 137 MHz level's DEF against release 1.3's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
 | `make eco1` | ECO 1: the patched copy in build/eco1/src, its synthesis as the reference for equivalence, and flow/scripts/eco1.tcl on the final revision's routed database, then GDS (`REV=final BUILD_NAME=eco1` for the reports below) |
 | `make eco2` | ECO 2: the doubly patched copy in build/eco2/src, its synthesis, ECO 1, and flow/scripts/eco2.tcl with the scratch routing and splice on ECO 1's routed database, then GDS and the compare with ECO 1's DEF (`REV=final BUILD_NAME=eco2` for the reports below) |
+| `make grade160` | the 160 MHz grade: the copy in build/grade160/src with grade/grade160.patch after both ECO patches, then its layout to GDS with flow/grade160.mk and its own SDC (`REV=grade160` for the reports below) |
 | `tests/eco1/run_frozen.sh`, `tests/eco2/run_eco1.sh` | ECO 1's bench on the frozen RTL (ID, and flood failing on the final revision), and ECO 2's bench on ECO 1 (ID, and irq failing there) |
 | `tests/eco2/compare_stimulus.sh` | the workload and the frozen bench's runs traced through the frozen, ECO 1 and ECO 2 benches, which must match |
 | `make eco1-picture REV=final BUILD_NAME=eco1`, `make eco2-picture REV=final BUILD_NAME=eco2`, `make spare-picture REV=base` | the pictures of ECO 1's cells, ECO 2's spares and the spare clusters into runs/ |
@@ -162,11 +163,13 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make compare-revisions`, `make test-compare-revisions` | outline, pins, macros and grid of the two revisions, and its test on a moved macro and pin |
 | `make handoff REV=base` | GDS, LEF abstract (checked for the whole-die obstruction and TopMetal2), netlists with and without supplies, SPEF per corner, Liberty per corner for `func` and `shift`, SDC per mode, west pin order, spare list and a manifest in build/REV/handoff |
 | `make report-parasitics REV=base`, `make report-bank-pins REV=base` | the flow's extraction against sign-off's SPEF, and the slew at every bank input per corner (after a whole sign-off run) |
-| `make pictures REV=base` | the routed layout by unit and the congestion map into runs/ |
+| `make pictures REV=base`, `make clock-picture REV=grade160` | the routed layout by unit and the congestion map into runs/, and the registers by clock arrival |
+| `make report-path-classes REV=grade160` | failing setup endpoints by path class, the SRAM cycles and the ordering loop, one corner per session with sign-off's SPEF (after a whole sign-off run) |
 | `make model` | both Murphi models (needs the Debian package rumur) |
 
 Each revision is built at its own thread count (8 for the base, 6 for the
-final revision), because results repeat exactly only at one thread count.
+final revision, 8 for the grade), because results repeat exactly only at
+one thread count.
 
 The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit
 (`$PDK_ROOT`), Yosys, Verilator, Icarus Verilog, KLayout and the `signoff`
@@ -178,6 +181,7 @@ Only SIGNOFF PASS signs the design off.
 | rtl/ | Verilog, one module per file |
 | tb/, tests/ | testbench, generated decision vectors, four-state check, scan shift simulation, tests of the own checks, the ECOs' frozen-RTL scripts, stimulus trace and planted faults |
 | eco/ | ECO 1's and ECO 2's patches to the RTL, bench and model |
+| grade/ | the 160 MHz grade's timing patch to the RTL |
 | model/ | reference model, vector generator, Murphi models |
 | flow/ | ORFS configuration, constraints, Tcl hooks, west pin order |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
