@@ -50,8 +50,11 @@ signoff-layout-eco2: signoff-layout-eco1
 	@$(MAKE) --no-print-directory eco2 > $(SIGNOFF_LOG)/eco2-layout.log 2>&1 \
 		|| touch $(SIGNOFF_LOG)/eco2-layout.failed
 
-# The grade takes the base's threads once the base is routed
+# The grade takes the base's threads once the base is routed, and its
+# sign-off waits for ECO 2's layout, whose synthesis is the grade's
+# reference for equivalence
 signoff-layout-grade160: signoff-layout-base
+signoff-grade160: signoff-layout-eco2
 	@rm -f $(SIGNOFF_LOG)/grade160-layout.failed
 	@$(MAKE) --no-print-directory grade160 > $(SIGNOFF_LOG)/grade160-layout.log 2>&1 \
 		|| touch $(SIGNOFF_LOG)/grade160-layout.failed
