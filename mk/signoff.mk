@@ -50,11 +50,8 @@ signoff-layout-eco2: signoff-layout-eco1
 	@$(MAKE) --no-print-directory eco2 > $(SIGNOFF_LOG)/eco2-layout.log 2>&1 \
 		|| touch $(SIGNOFF_LOG)/eco2-layout.failed
 
-# The grade takes the base's threads once the base is routed, and its
-# sign-off waits for ECO 2's layout, whose synthesis is the grade's
-# reference for equivalence
+# The grade takes the base's threads once the base is routed
 signoff-layout-grade160: signoff-layout-base
-signoff-grade160: signoff-layout-eco2
 	@rm -f $(SIGNOFF_LOG)/grade160-layout.failed
 	@$(MAKE) --no-print-directory grade160 > $(SIGNOFF_LOG)/grade160-layout.log 2>&1 \
 		|| touch $(SIGNOFF_LOG)/grade160-layout.failed
@@ -67,6 +64,10 @@ signoff_rev = $(if $(filter $(ECOS),$(1)),final,$(1))
 signoff_config = $(if $(filter eco1,$(1)),$(ECO1_SIGNOFF_CONFIG),$(if $(filter eco2,$(1)),$(ECO2_SIGNOFF_CONFIG),$(if \
 	$(filter grade160,$(1)),$(GRADE160_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG) -D variant=$(1))))
 signoff_make = $(MAKE) --no-print-directory REV=$(call signoff_rev,$(1)) BUILD_NAME=$(1)
+
+# The grade's sign-off also waits for ECO 2's layout, whose synthesis is
+# its reference for equivalence
+signoff-grade160: signoff-layout-eco2
 
 signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-grade160: signoff-%: signoff-layout-%
 	@status=0; \
