@@ -643,7 +643,8 @@ bounds 6.25 ns and the scan ports' budget 1.875 ns.
        the 137 MHz behaviour, and no script is copied.
      - ``make signoff-compare-1.3`` in ``make signoff``: each 137 MHz
        level's routed DEF against release 1.3's (seen to fail on run R12's
-       final revision); their sign-off figures within the record
+       final revision, passed for all four in run R14); their sign-off
+       figures within the record
    * - G5
      - An RTL-to-RTL equivalence run of the project's own would copy a
        sign-off check.

@@ -31,7 +31,20 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
-   * - 160 MHz grade, trial D (README figures for the grade)
+   * - all five levels, R14 (README figures for the grade)
+     - 8393ad4, the ECO patches and grade/grade160.patch
+     - GDS from an empty folder at ee1768c, whole sign-off: SIGNOFF PASS for
+       base, final, ECO 1, ECO 2 and the grade, 42 own checks pass, the
+       137 MHz DEFs equal to release 1.3's and the grade's to trial D's
+     - grade +0.151 (sign-off); the others as R13
+     - 0.00
+     - grade +0.070 (sign-off); the others as R13
+     - 0
+     - 0
+     - grade 44,917 placed, 48,230 routed
+     - grade 53.98%
+     - runs/grade160.rst
+   * - 160 MHz grade, trial D
      - revision 3 with grade/grade160.patch (11dbe84)
      - GDS in a working build, stage hashes of d681d1c; sign-off:
        SIGNOFF PASS (30 checks), own checks pass after the floorplan check

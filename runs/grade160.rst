@@ -391,14 +391,28 @@ The clock tree power stays 3% under release 1.3's final scaled to 160 MHz.
 The schedule adds six tree cells, and the hold delay cells take 0.28 mW, the
 same as at 137 MHz.
 
-What is not done yet
---------------------
+Run R14: all five levels from an empty folder
+---------------------------------------------
 
-These figures come from a working build, with the grade's stages built
-across trials B and D. The grade still has to be rebuilt by one
-``make signoff`` from an empty build folder with the other four levels, and
-then pass the release bars (release 1.4). The 137 MHz levels now read a
-changed SDC and changed shared scripts, so their layouts must come out
-equal to release 1.3's DEF (``make signoff-compare-1.3``). That check was
-seen to fail once, on the final revision of run R12 (release 1.3's first
-candidate), and to pass on run R13's databases.
+``make signoff`` in a fresh clone at commit ee1768c, with ``build/`` linked to
+an empty folder and the locked limits beside the checkout, rebuilt the base
+and final revisions, ECO 1, ECO 2 and the grade (16:40 to 18:54). Every level
+gave SIGNOFF PASS (29, 29, 31, 31 and 30 checks), and all 42 own checks
+passed: the six checks of each level, the revision compares (release 1.2's
+base, base against final, the final revision against ECO 1, ECO 2 and the
+grade), the LEF of ECO 1, ECO 2 and the grade against the final revision's,
+and each 137 MHz level's routed DEF against release 1.3's::
+
+    own check def-1.3-base: PASS
+    own check def-1.3-final: PASS
+    own check def-1.3-eco1: PASS
+    own check def-1.3-eco2: PASS
+    own check compare-revisions-final-grade160: PASS
+    own check lef-final-grade160: PASS
+    SIGNOFF PASS agnomen_acu_160: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The 137 MHz levels therefore have release 1.3's databases, and their
+recorded figures equal run R13's. The grade's routed DEF equals trial D's,
+so every grade figure above is R14's as well. runs/signoff.csv is R14's
+record. The release run with the release bars (``make signoff
+SIGNOFF_RELEASE=1``) has not been run yet, so release 1.4 is not named.

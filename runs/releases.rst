@@ -19,13 +19,14 @@ revision 3 (the final revision with ECO 1 and ECO 2) laid out afresh at
 6.25 ns in release 1.3's outline.
 Its limits are the 137 MHz ones except the core clock: ``clk`` at 6.25 ns
 with 0.1875 ns setup uncertainty (3% of the period).
-The grade's first layout was signed off in a working build (SIGNOFF PASS,
-30 checks, setup +0.151 ns at the slow corner, hold +0.070 ns at the fast
-corner, 58.67 mW on the workload), with the trials, the schedule and the
-figures beside release 1.3's final revision in runs/grade160.rst.
-Release 1.4 is not yet named: it needs one ``make signoff`` from an empty
-build folder that rebuilds all five levels, with the 137 MHz levels equal to
-release 1.3's DEF, and then the release bars.
+Run R14 (``make signoff`` from an empty build folder at ee1768c) rebuilt all
+five levels and gave SIGNOFF PASS for each (29, 29, 31, 31 and 30 checks),
+with all 42 own checks passing and the four 137 MHz levels at release 1.3's
+routed DEF. The grade has setup +0.151 ns at the slow corner, hold +0.070 ns
+at the fast corner and 58.67 mW on the workload; the trials, the schedule
+and the figures beside release 1.3's final revision are in
+runs/grade160.rst. Release 1.4 is not yet named: the release run with the
+release bars at the release commit is still to come.
 
 Release 1.3
 -----------

@@ -71,3 +71,21 @@ agnomen_acu-final,setup_slack_ns,0.603557
 agnomen_acu-final,synth_cells,36884
 agnomen_acu-final,timed_endpoints,40409
 agnomen_acu-final,wire_length_um,2.81711e+06
+agnomen_acu_160,bench_check_latency_max,6
+agnomen_acu_160,bench_checks_per_kcycle,1000
+agnomen_acu_160,bench_cycles,5721
+agnomen_acu_160,bench_r_beats_per_kcycle,1000
+agnomen_acu_160,bench_w_beats_per_kcycle,1000
+agnomen_acu_160,cell_area_um2,920423
+agnomen_acu_160,core_area_um2,2.2521e+06
+agnomen_acu_160,die_area_um2,2.30518e+06
+agnomen_acu_160,excepted_endpoints,4340
+agnomen_acu_160,exceptions,22
+agnomen_acu_160,hold_slack_ns,0.070424
+agnomen_acu_160,max_delays_ns,66.25
+agnomen_acu_160,period_ns,6.25
+agnomen_acu_160,power_mw,58.6706
+agnomen_acu_160,setup_slack_ns,0.151034
+agnomen_acu_160,synth_cells,36910
+agnomen_acu_160,timed_endpoints,40413
+agnomen_acu_160,wire_length_um,2.85552e+06

@@ -38,11 +38,13 @@ with the release bars (30, 30, 32 and 32 checks). The figures below come from
 run R13 (commit efaa5f3), recorded in runs/signoff.csv, unless the last
 column says otherwise. The previous releases
 are 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10) and 1.0 (f451a0a, run R7).
-The 160 MHz grade (release 1.4) is not yet signed off as a release: its
-first layout gave SIGNOFF PASS in a working build (trial D, whose stage
-hashes are those of commit d681d1c), and its column comes from that run
-(runs/grade160.rst); one `make signoff` from an empty folder must still
-rebuild it with the other four levels.
+The 160 MHz grade is signed off but not yet released: run R14 (`make signoff`
+from an empty build folder at ee1768c, the locked limits beside the
+checkout) rebuilt all five levels and gave SIGNOFF PASS for each (29, 29,
+31, 31 and 30 checks) with all 42 own checks passing, the four 137 MHz
+levels with release 1.3's routed DEF exactly. The grade's column comes from
+R14 (runs/grade160.rst), and runs/signoff.csv is R14's record. Release 1.4
+waits for the release run (`make signoff SIGNOFF_RELEASE=1`).
 Nothing stands in signoff/pending. RTL is frozen at 8393ad4, and the ECOs'
 changes are the patches eco/eco1.patch and eco/eco2.patch.
 Each release, with its runs, full tables and what it closed, is in
@@ -59,7 +61,7 @@ specification column's except where its cell gives its own.
 
 | target | specification | base | final | ECO 1 | ECO 2 | 160 MHz grade | from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 30 checks, in a working build; not yet from an empty folder, release bars not run | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
+| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 30 checks (R14); release bars not yet run | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | slow +0.6038 ns, 0.2 ps better than the final's +0.6036 ns | slow +0.6038 ns (equal) | +0.151 / +1.226 / +1.759 ns at 6.25 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | fast +0.049 ns (equal) | fast +0.049 ns (equal) | +0.196 / +0.126 / +0.070 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | — | — | +3.207 / +4.403 / +5.079 ns | `signoff run` |
@@ -126,10 +128,9 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 - Placed cells are about 25% over the plan's first estimate, in the ordering
   tracker and the W holding buffer; the specification gives the corrected
   plan ("Cell count").
-- The 160 MHz grade (release 1.4) is not yet signed off as a release. Its
-  layout passed sign-off in a working build, but the clean `make signoff`
-  of all five levels, with the 137 MHz levels compared to release 1.3's
-  DEF, and the release bars have not been run. Four mutants survive on the
+- Release 1.4 is not yet named: run R14 signed off all five levels from an
+  empty folder, but the release run with the release bars has not been
+  run. Four mutants survive on the
   grade: the footprint carry bit and the drop synchronizer's reset as on the
   final revision, a write pointer bit of the tracker's shadow queue, and a
   quarantine group decode stuck at 1 that only a clear of one group in the
