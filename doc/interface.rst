@@ -238,7 +238,7 @@ A response counts as answered once its last beat has passed the upstream
 response multiplexer.
 At most 31 passed transactions of one ID and direction may be unanswered, and
 at most 3 local responses of one ID and direction may be open.
-The local response stores hold 4 reads and 4 writes over all IDs.
+The local response stores hold 4 reads and 8 writes over all IDs.
 While either limit is reached, later transactions of that direction wait in
 order behind the one that cannot leave.
 The other direction does not wait for it.

@@ -238,19 +238,31 @@ response.
 The message model finds this case in a few steps (see "Model checking").
 
 **Local store depth.**
-The local stores hold four reads and four writes over all IDs.
+The local stores hold four reads and eight writes over all IDs.
 A local response leaves the tracker only while its store has a free place,
 and the free count is registered and exact, because pushes and pops land at
 the same edge.
 Without that stall the tracker could issue more local responses than the
 store holds (up to three per ID, so 192 per direction).
-A place freed by the multiplexer shows in the free count one cycle later, so
-one place gives one local response every other cycle and two places give one
-per cycle.
-We use four, so that local responses keep coming while the multiplexer
-serves a downstream burst between them.
+
+A read place is busy for two cycles, since a place freed by the multiplexer
+shows in the free count one cycle later.
+Two places would give one local read per cycle, and we use four, so that
+local responses keep coming while the multiplexer serves a downstream burst
+between them.
+
+A write place is busy for five cycles, because its B waits until the W
+buffer has dropped the burst's beats.
+For a blocked single-beat write pushed in cycle ``p``, the routing entry
+passes the W buffer's input register in ``p + 1`` and is dropped in
+``p + 2``, the drained pulse is registered in ``p + 3``, the B is taken in
+``p + 4``, and the free count shows the place again in ``p + 5``.
+Five places therefore give one local write per cycle while ``s_axi_bready`` is
+high, and we use eight, which keeps the pointers binary and leaves room for the
+B multiplexer's turns to downstream responses.
+
 A deeper store gains nothing, because it drains only at the upstream R or B
-rate, and every place costs an ID, a length and a fault bit.
+rate, and every place costs an ID and a fault bit (and a length for reads).
 
 **Source switching on R.**
 Downstream R bursts of different IDs may interleave, so ``RLAST`` of one burst

@@ -29,7 +29,8 @@ RESP_OKAY, RESP_SLVERR = 0, 2
 # Limits at the ports
 MAX_PASSED_PER_ID = 31
 MAX_LOCAL_PER_ID = 3
-LOCAL_STORE_DEPTH = 4
+READ_STORE_DEPTH = 4
+WRITE_STORE_DEPTH = 8
 SYNDROME_DEPTH = 8
 
 # Register map
@@ -227,11 +228,12 @@ class OrderTracker:
     A passed transaction needs no open local response of its ID and fewer
     than 31 unanswered passed ones; a local response needs no unanswered
     passed transaction of its ID, fewer than 3 open local ones of the ID and
-    a free place in the 4-entry local store. The first that cannot leave
-    holds every later one of its direction.
+    a free place in the direction's local store (4 reads, 8 writes). The
+    first that cannot leave holds every later one of its direction.
     """
 
-    def __init__(self):
+    def __init__(self, store_depth):
+        self.store_depth = store_depth
         self.passed = [0] * 64
         self.local = [0] * 64
         self.stored = 0
@@ -241,7 +243,7 @@ class OrderTracker:
         if action == PASS:
             return self.local[axi_id] == 0 and self.passed[axi_id] < MAX_PASSED_PER_ID
         return (self.passed[axi_id] == 0 and self.local[axi_id] < MAX_LOCAL_PER_ID
-                and self.stored < LOCAL_STORE_DEPTH)
+                and self.stored < self.store_depth)
 
     def decide(self, axi_id, action):
         self.queue.append((axi_id, action))
@@ -385,7 +387,7 @@ def self_test():
         (0x10FF8, 0x80F10522)
 
     # ordering: a local response waits for the passed one of its ID
-    order = OrderTracker()
+    order = OrderTracker(READ_STORE_DEPTH)
     order.decide(4, PASS)
     order.decide(4, BLOCK)
     order.decide(5, PASS)
@@ -395,6 +397,10 @@ def self_test():
     for axi_id in range(8):
         order.decide(axi_id + 8, FAULT)
     assert len(order.step()) == 3
+    write_order = OrderTracker(WRITE_STORE_DEPTH)
+    for axi_id in range(10):
+        write_order.decide(axi_id, BLOCK)
+    assert len(write_order.step()) == 8
     responses = ResponseOrder()
     responses.accept(0, 3, "a")
     responses.accept(0, 3, "b")

@@ -1,6 +1,6 @@
 // Local responses and the upstream R and B multiplexers.
 // Blocked and faulted reads are answered from a 4-entry store with bursts of
-// zero data, and blocked and faulted writes from a 4-entry B store once the
+// zero data, and blocked and faulted writes from an 8-entry B store once the
 // W buffer has drained their beats. The R multiplexer changes between
 // downstream and local bursts only while no downstream burst is open, and
 // the B multiplexer answers the write marked by the W buffer with SLVERR.
@@ -15,7 +15,7 @@ module acu_local_resp (
     input  wire [70:0] local_payload,
     input  wire        local_fault,
     output wire [2:0]  local_read_free,
-    output wire [2:0]  local_write_free,
+    output wire [3:0]  local_write_free,
 
     input  wire        drained_valid,
     input  wire        drained_mismatch,
@@ -48,7 +48,8 @@ module acu_local_resp (
     output wire [5:0]  local_write_done_id
 );
 
-    localparam STORE_DEPTH = 4;
+    localparam READ_DEPTH = 4;
+    localparam WRITE_DEPTH = 8;
     localparam READ_WIDTH = 15;
     localparam IDS = 64;
     localparam [1:0] OKAY = 2'b00;
@@ -60,13 +61,13 @@ module acu_local_resp (
     reg  [2:0]                        read_free;
     reg  [1:0]                        read_write_pointer;
     reg  [1:0]                        read_read_pointer;
-    wire [STORE_DEPTH*READ_WIDTH-1:0] read_entries;
+    wire [READ_DEPTH*READ_WIDTH-1:0] read_entries;
     wire [READ_WIDTH-1:0]             read_head;
     wire                              read_pending;
     wire                              read_pop;
 
     generate
-        for (place = 0; place < STORE_DEPTH; place = place + 1) begin : gen_read_entry
+        for (place = 0; place < READ_DEPTH; place = place + 1) begin : gen_read_entry
             localparam [1:0] PLACE = place;
 
             reg  [READ_WIDTH-1:0] data;
@@ -186,24 +187,27 @@ module acu_local_resp (
     // Write store, {error, id}
     // Entries leave in push order, which is also the routing order of the
     // dropped writes, so each drained pulse belongs to the oldest entry not
-    // yet drained.
-    reg  [2:0]               write_free;
-    reg  [2:0]               drained_count;
-    reg  [1:0]               write_write_pointer;
-    reg  [1:0]               write_read_pointer;
-    wire [STORE_DEPTH*7-1:0] write_entries;
+    // yet drained. A place is busy for five cycles from push until its free
+    // count is seen again, through the W buffer's input register, the drop,
+    // the drained pulse and the B handshake, so eight places keep blocked
+    // single-beat writes at one per cycle.
+    reg  [3:0]               write_free;
+    reg  [3:0]               drained_count;
+    reg  [2:0]               write_write_pointer;
+    reg  [2:0]               write_read_pointer;
+    wire [WRITE_DEPTH*7-1:0] write_entries;
     wire [6:0]               write_head;
-    wire [1:0]               drained_place;
+    wire [2:0]               drained_place;
     wire                     write_ready;
     wire                     serve_local_b;
     wire                     local_b_taken;
 
-    assign drained_place = write_read_pointer + drained_count[1:0];
-    assign write_ready = (drained_count != 3'd0);
+    assign drained_place = write_read_pointer + drained_count[2:0];
+    assign write_ready = (drained_count != 4'd0);
 
     generate
-        for (place = 0; place < STORE_DEPTH; place = place + 1) begin : gen_write_entry
-            localparam [1:0] PLACE = place;
+        for (place = 0; place < WRITE_DEPTH; place = place + 1) begin : gen_write_entry
+            localparam [2:0] PLACE = place;
 
             reg  [5:0] id;
             reg        error;
@@ -236,15 +240,15 @@ module acu_local_resp (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_free <= 3'd4;
-            drained_count <= 3'd0;
-            write_write_pointer <= 2'd0;
-            write_read_pointer <= 2'd0;
+            write_free <= 4'd8;
+            drained_count <= 4'd0;
+            write_write_pointer <= 3'd0;
+            write_read_pointer <= 3'd0;
         end else begin
-            write_free <= write_free - {2'd0, local_write_push} + {2'd0, local_b_taken};
-            drained_count <= drained_count + {2'd0, drained_valid} - {2'd0, local_b_taken};
-            write_write_pointer <= write_write_pointer + {1'b0, local_write_push};
-            write_read_pointer <= write_read_pointer + {1'b0, local_b_taken};
+            write_free <= write_free - {3'd0, local_write_push} + {3'd0, local_b_taken};
+            drained_count <= drained_count + {3'd0, drained_valid} - {3'd0, local_b_taken};
+            write_write_pointer <= write_write_pointer + {2'd0, local_write_push};
+            write_read_pointer <= write_read_pointer + {2'd0, local_b_taken};
         end
     end
 

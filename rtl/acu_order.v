@@ -36,7 +36,7 @@ module acu_order (
     output wire [70:0] local_payload,
     output wire        local_fault,
     input  wire [2:0]  local_read_free,
-    input  wire [2:0]  local_write_free,
+    input  wire [3:0]  local_write_free,
 
     input  wire        down_read_done,
     input  wire [5:0]  down_read_done_id,
@@ -64,7 +64,7 @@ module acu_order (
     wire [5:0] down_done_id [0:1];
     wire [1:0] local_done;
     wire [5:0] local_done_id [0:1];
-    wire [2:0] local_free [0:1];
+    wire [3:0] local_free [0:1];
 
     assign slice_count[0] = down_ar_count;
     assign slice_count[1] = down_aw_count;
@@ -75,7 +75,7 @@ module acu_order (
     assign local_done = {local_write_done, local_read_done};
     assign local_done_id[0] = local_read_done_id;
     assign local_done_id[1] = local_write_done_id;
-    assign local_free[0] = local_read_free;
+    assign local_free[0] = {1'b0, local_read_free};
     assign local_free[1] = local_write_free;
 
     // Direction results
@@ -168,7 +168,7 @@ module acu_order (
             // the slice has room for E5 at every edge.
             assign slice_used = {1'b0, slice_count[direction]} + {2'b00, e5_valid_q};
             assign down_room = (slice_used < 3'd3);
-            assign local_room = (local_free[direction] != 3'd0) & local_allowed[direction];
+            assign local_room = (local_free[direction] != 4'd0) & local_allowed[direction];
             assign pass_ready = candidate_pass & down_room;
             assign local_ready = candidate_local[direction] & local_room;
 

@@ -606,7 +606,7 @@ module agnomen_acu #(
     wire [ADDR_WIDTH-1:0] local_payload;
     wire                  local_fault;
     wire [2:0]            local_read_free;
-    wire [2:0]            local_write_free;
+    wire [3:0]            local_write_free;
     wire                  down_read_done;
     wire [5:0]            down_read_done_id;
     wire                  down_write_done;
