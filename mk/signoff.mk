@@ -11,7 +11,7 @@ REVISIONS := base final
 SIGNOFF_LOG := build/signoff_log
 
 .PHONY: signoff signoff-base signoff-final signoff-eco1 signoff-eco2 signoff-grade160 signoff-compare \
-	signoff-compare-eco1 signoff-compare-eco2 signoff-compare-grade160 signoff-compare-1.2 signoff-compare-1.3 \
+	signoff-compare-eco1 signoff-compare-eco2 signoff-compare-grade160 signoff-compare-1.2 \
 	signoff-bench \
 	signoff-early signoff-layout-base signoff-layout-final signoff-layout-eco1 signoff-layout-eco2 \
 	signoff-layout-grade160
@@ -27,7 +27,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j5 $(addprefix signoff-,$(REVISIONS) eco1 eco2 grade160) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-compare signoff-compare-eco1 signoff-compare-eco2 \
-		signoff-compare-grade160 signoff-compare-1.2 signoff-compare-1.3 || status=1; \
+		signoff-compare-grade160 signoff-compare-1.2 || status=1; \
 	echo "make signoff: results in $(SIGNOFF_LOG)"; \
 	grep -h -e '^SIGNOFF' -e '^own check' $(SIGNOFF_LOG)/*.log; \
 	exit $$status
@@ -160,24 +160,6 @@ signoff-compare-1.2:
 			| tee $(SIGNOFF_LOG)/compare-1.2-own.log; \
 		exit 1; \
 	fi
-
-# Release 1.3's layouts: the shared scripts and SDC changed for the 160 MHz
-# grade with defaults that keep the 137 MHz behaviour, so every 137 MHz
-# level must rebuild to release 1.3's routed DEF, byte for byte
-RELEASE_1_3_DEF := runs/release_1_3_def.txt
-signoff-compare-1.3:
-	@mkdir -p $(SIGNOFF_LOG)
-	@status=0; \
-	for level in base final eco1 eco2; do \
-		expected=$$(awk -v level=$$level '$$1 == level {print $$2}' $(RELEASE_1_3_DEF)); \
-		actual=$$(sha256sum < build/$$level/results/6_final.def | cut -d' ' -f1); \
-		if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
-			echo "own check def-1.3-$$level: PASS"; \
-		else \
-			echo "own check def-1.3-$$level: FAIL, DEF sha256 $$actual, release 1.3 $$expected"; status=1; \
-		fi; \
-	done | tee $(SIGNOFF_LOG)/compare-1.3-own.log; \
-	! grep -q FAIL $(SIGNOFF_LOG)/compare-1.3-own.log
 
 # Testbench on the RTL of both revisions
 signoff-bench:

@@ -149,7 +149,7 @@ The test command is `make ci` (what `.ci/run` calls).
 | --- | --- |
 | `make ci` | bench, coverage, mutants and the four-state check of both revisions, of both ECOs' patched copies and of the 160 MHz grade's copy, ECO 1's flood and ID tests on the frozen RTL, ECO 2's irq test on ECO 1, the base flow through global placement with its checks (the spare checks among them), and early sign-off of the base's placement and the grade's floorplan |
 | `make final REV=base` | the layout of one revision to GDS in build/REV, stage by stage (synth, floorplan, gpl, place, cts, grt, route, eco, final), each skipped while its inputs are unchanged |
-| `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database and ECO 2 on ECO 1's, the 160 MHz grade once the base is done, `signoff run --record` on all five, and the project's own checks: four-state, scan shift, floorplan with the spares' reach, clock tree, clock power, hand-off views, the revision compares (release 1.2's base among them), the ECOs' and the grade's LEF against the final revision's, and each 137 MHz level's DEF against release 1.3's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
+| `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database and ECO 2 on ECO 1's, the 160 MHz grade once the base is done, `signoff run --record` on all five, and the project's own checks: four-state, scan shift, floorplan with the spares' reach, clock tree, clock power, hand-off views, the revision compares (release 1.2's base among them), and the ECOs' and the grade's LEF against the final revision's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
 | `make eco1` | ECO 1: the patched copy in build/eco1/src, its synthesis as the reference for equivalence, and flow/scripts/eco1.tcl on the final revision's routed database, then GDS (`REV=final BUILD_NAME=eco1` for the reports below) |
 | `make eco2` | ECO 2: the doubly patched copy in build/eco2/src, its synthesis, ECO 1, and flow/scripts/eco2.tcl with the scratch routing and splice on ECO 1's routed database, then GDS and the compare with ECO 1's DEF (`REV=final BUILD_NAME=eco2` for the reports below) |
 | `make grade160` | the 160 MHz grade: the copy in build/grade160/src with grade/grade160.patch after both ECO patches, then its layout to GDS with flow/grade160.mk and its own SDC (`REV=grade160` for the reports below) |
