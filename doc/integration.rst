@@ -128,14 +128,15 @@ At power-up we expect this sequence:
 
 1. Assert both resets and start both clocks.
 2. Release them in either order after at least 200 ns.
-3. Wait for STATUS bit 0 (core ready). It rises once the contexts have been
-   scrubbed, about 260 ``clk`` cycles and two ``hclk`` cycles after ``rst_n``
-   is released.
+3. Wait for STATUS bit 0 (core ready).
+   The core sets it once the contexts have been scrubbed, on the 258th
+   ``clk`` edge after ``rst_n`` rises, and STATUS shows it two ``hclk`` edges
+   later when the AHB-Lite side is out of reset.
+   The upstream port takes its first address on the 260th ``clk`` edge.
 4. Write the contexts that the DMA masters will use. Every stream starts with
    an invalid context, so all its transactions fault until then.
 
-Core registers answer ERROR until core ready is set, and the upstream port
-accepts nothing until then.
+Core registers answer ERROR until STATUS shows core ready.
 An AHB-Lite transfer in the first two cycles after ``hresetn`` is released
 can get one wait state.
 

@@ -210,7 +210,9 @@ downstream with ``m_axi_arvalid`` high from cycle ``n + 7``.
 Contention means any of the following: the other channel taking the walk in
 the same cycle, a configuration access, a full downstream slice, an ID whose
 count of passed and unanswered transactions is at 31, an open local response
-of the same ID, or a stream under rewrite lock.
+of the same ID, a stream under rewrite lock, no free routing credit (16 writes
+admitted whose W bursts have not yet been forwarded or dropped), or a full
+local response store for its direction.
 
 A passed write's W beats leave downstream only after its address has been
 decided, and never before.
@@ -337,7 +339,8 @@ after the wait states of a core access, and so is QCLEAR in the base revision.
      - SYND_INFO
      - RO
      - oldest syndrome: ``[7:0]`` stream, ``[13:8]`` ID, ``[14]`` write,
-       ``[18:16]`` cause, ``[23:20]`` slot (15 when no slot decided),
+       ``[18:16]`` cause, ``[23:20]`` slot (the deciding slot for cause 3,
+       else 15),
        ``[31]`` valid; 0 when none waits
    * - 0x4000 + 4 * stream
      - CONTEXT
@@ -445,6 +448,10 @@ A cause-6 syndrome is offered to the port in the cycle after the W buffer
 finishes its burst, which is the cycle after the upstream ``WLAST`` beat for
 a blocked write or a late ``WLAST``, and after the last padded beat for an
 early ``WLAST`` of a passed write.
+The last padded beat can still wait in the downstream W register slice while
+``m_axi_wready`` is low, so at the ports the syndrome is offered after the
+upstream ``WLAST`` beat and no later than the first cycle in which that beat
+is presented on ``m_axi_w``.
 While a cause-6 syndrome waits, the W route holds the next burst's head, so
 its first downstream beat waits too.
 In revisions 0 and 1 nothing is reserved, so a run of WLAST mismatches (and
@@ -717,13 +724,16 @@ crossing of the reset state to the other domain.
        The AXI4 ports accept nothing and drive no valid.
        Transactions in flight are lost, so the memory side must be reset with
        the core.
-       Core registers answer ERROR, the other registers still work, the
-       overflow flag is cleared, and ``irq`` falls within 4 ``hclk``
-       cycles.
+       Core registers answer ERROR and the other registers still work.
+       STAGE and IRQ_ENABLE keep their values, the overflow flag is
+       cleared, and ``irq`` falls within 4 ``hclk`` cycles.
    * - ``rst_n`` released
-     - The core scrubs all 256 contexts to invalid, which takes 256 cycles,
-       and then sets STATUS core ready.
-       The upstream port accepts nothing until then.
+     - The core scrubs all 256 contexts to invalid, one per cycle, and sets
+       core ready on the 258th ``clk`` edge after the pin rises.
+       STATUS shows it two ``hclk`` edges later, or three when the
+       synchronizer takes an extra edge to settle.
+       ``s_axi_awready``, ``s_axi_arready`` and ``s_axi_wready`` rise on the
+       259th edge, so the first address is taken on the 260th.
    * - ``hresetn`` low
      - The AHB-Lite port, STAGE and IRQ_ENABLE are cleared, ``irq`` falls,
        and the syndrome FIFO is emptied.
