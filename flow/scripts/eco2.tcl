@@ -131,9 +131,18 @@ reconnect $irq_and A $irq_term
 
 # core_up already drives Liberty's limit of eight inputs, one of them the
 # buffer that feeds the syndrome unit's own copy. A spare buffer takes that
-# buffer's input and the new gate's, so core_up keeps eight.
-set core_up_buffer [cell u_syndrome/place19701 sg13g2_buf_1]
-expect [pin_net $core_up_buffer A] $core_up "the syndrome unit's core_up buffer"
+# buffer's input and the new gate's, so core_up keeps eight. Placement
+# names that buffer, so it is found on the net and not by name.
+set core_up_buffer ""
+foreach iterm [$core_up getITerms] {
+  set inst [$iterm getInst]
+  if {[string match u_syndrome/* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+    set core_up_buffer $inst
+  }
+}
+if {$core_up_buffer eq ""} {
+  utl::error FLW 997 "ECO 2: core_up drives no buffer of the syndrome unit"
+}
 set core_up_loads [expr {[llength [$core_up getITerms]] - 1}]
 if {$core_up_loads != 8} {
   utl::error FLW 996 "ECO 2: core_up drives $core_up_loads inputs, 8 expected"
