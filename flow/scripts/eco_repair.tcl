@@ -62,15 +62,18 @@ set trimmed [acu_trim_hold_cells $::env(ACU_ECO_SETUP_TARGET) [expr {$::env(ACU_
 utl::info FLW 968 "[llength $trimmed] hold delay cells stepped down"
 
 # Functional setup to its target by sizing alone, then every mode
+# Buffer removal stays off on the routed database, because its slew
+# estimate (Resizer::stitchTrees) crashed OpenROAD with signal 11 on the
+# final revision, and the wiring of a removed buffer's nets would be lost.
 acu_functional_mode 1
-repair_timing -setup -setup_margin $::env(ACU_ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ACU_ECO_SETUP_TARGET) -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 if {[acu_functional_only]} {
-  repair_timing -setup -setup_margin 0.02
+  repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
   acu_functional_mode 0
 } else {
   acu_functional_mode 0
-  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_last_gasp
-  repair_timing -setup -setup_margin 0.02
+  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+  repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin [expr {$::env(ACU_ECO_HOLD_MARGIN) + 0.02}]
 unset_dont_touch $entry_nets
