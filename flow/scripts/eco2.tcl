@@ -32,8 +32,29 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
+# Placement and hold repair may have put buffers or delay cells on a net,
+# so a connection is judged at the net that drives them.
+proc source_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
 proc expect {net other what} {
-  if {$net ne $other} {
+  if {[source_net $net] ne [source_net $other]} {
     utl::error FLW 992 "ECO 2: $what is on [$net getName], not on [$other getName]"
   }
 }
