@@ -31,6 +31,21 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - all five levels, R15, eight-place local write store
+     - 49071d8 (8393ad4 with the eight-place write store), the ECO patches
+       and grade/grade160.patch
+     - GDS from an empty folder, commits 22ab1ef to 2a60e9b: SIGNOFF PASS
+       for the base; the final revision and ECO 1 fail routing and DRC on
+       one Metal4 marker, ECO 1's rerouted nets 34 of 33, ECO 2 not routed;
+       the grade's sign-off not finished (26 checks passed)
+     - base +0.491, final +0.632, grade +0.054 (sign-off)
+     - 0.00
+     - base +0.061, final +0.062, grade +0.058 (sign-off)
+     - 0
+     - base 0, final 1
+     - synthesis: base 32,570, final 37,249
+     - base 49.24%
+     - runs/write_store.rst
    * - all five levels, R14 (README figures for the grade)
      - 8393ad4, the ECO patches and grade/grade160.patch
      - GDS from an empty folder at ee1768c, whole sign-off: SIGNOFF PASS for

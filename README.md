@@ -20,32 +20,35 @@ revision 3 laid out afresh at 6.25 ns in the same outline.
 
 <img src="runs/route_base.png" alt="Routed base revision" width="360">
 
-The picture is the routed base revision of run R12, whose layout R13
-rebuilt unchanged (the same DEF): the ten slot banks in
+The picture is the routed base revision of run R15: the ten slot banks in
 five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
-coloured by unit. runs/spares_base.png shows the spare clusters on the same
-layout.
+coloured by unit. runs/spares_base.png shows the spare clusters on release
+1.3's layout.
 
 ## Status
 
-**Status: base, final, ECO 1 and ECO 2 signed off, every target of release 1.3 met. Release 1.3 is commit bc4bc62.**
-Run R13 (`make signoff` from an empty build folder at efaa5f3, the
-specification's locked limits beside the checkout) rebuilt all four and gave
-SIGNOFF PASS for each (29, 29, 31 and 31 checks), every own check passing;
-its release run at bc4bc62 (`make signoff SIGNOFF_RELEASE=1`) passed all four
-with the release bars (30, 30, 32 and 32 checks). The figures below come from
-run R13 (commit efaa5f3), recorded in runs/signoff.csv, unless the last
-column says otherwise. The previous releases
-are 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10) and 1.0 (f451a0a, run R7).
-The 160 MHz grade is signed off but not yet released: run R14 (`make signoff`
-from an empty build folder at ee1768c, the locked limits beside the
-checkout) rebuilt all five levels and gave SIGNOFF PASS for each (29, 29,
-31, 31 and 30 checks) with all 42 own checks passing, the four 137 MHz
-levels with release 1.3's routed DEF exactly. The grade's column comes from
-R14 (runs/grade160.rst), and runs/signoff.csv is R14's record. Release 1.4
-waits for the release run (`make signoff SIGNOFF_RELEASE=1`).
-Nothing stands in signoff/pending. RTL is frozen at 8393ad4, and the ECOs'
+**Status: the local write store has eight places in every level. Of the layouts with it, the base revision is signed off (run R15); the final revision, ECO 1 and ECO 2 are not, and the 160 MHz grade's sign-off has not finished. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
+With four places, blocked and faulted single-beat writes reached only 800
+address checks per 1,000 cycles on every level. The RTL change (commit
+49071d8) gives 1,000 on the bench of every level and passes `make ci`.
+Run R15 (`make signoff` from an empty build folder, the locked limits
+beside the checkout, at commits 22ab1ef to 2a60e9b with three flow fixes on
+the way) laid all five levels out again. The base revision gave SIGNOFF
+PASS (29 checks) with all its own checks. The final revision failed on one
+Metal4 spacing marker at slot bank 3's A_WEN pin, which ECO 1 inherits, ECO
+1 rerouted 34 nets against its goal of 33, and ECO 2's metal-only routing
+could not be made. The grade's sign-off had passed 26 checks, timing at
+6.25 ns among them (setup +0.054 ns, hold +0.058 ns), and had not finished
+DRC and mutants when this was written. The misses stand in signoff/pending, and
+runs/write_store.rst has the run and its figures.
+The table below still gives the layouts with four places: run R13 (commit
+efaa5f3) for base, final, ECO 1 and ECO 2, whose release run at bc4bc62
+passed the release bars, and run R14 (ee1768c) for the grade, recorded in
+runs/signoff.csv. The previous releases are 1.2 (d43f60a, run R11), 1.1
+(3c27c63, run R10) and 1.0 (f451a0a, run R7). Release 1.4, the 160 MHz
+grade, is not named.
+RTL is frozen at 8393ad4 apart from the local write store, and the ECOs'
 changes are the patches eco/eco1.patch and eco/eco2.patch.
 Each release, with its runs, full tables and what it closed, is in
 [runs/releases.rst](runs/releases.rst); the chip team's notes are
@@ -87,6 +90,27 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 
 ## What is open
 
+- The layouts with the eight-place write store (run R15, runs/write_store.rst):
+  - The final revision's routed ECO stage left one Metal4 spacing marker
+    between slot bank 3's A_WEN net and the bank's VSS, so sign-off's
+    routing and DRC fail, and ECO 1, built on that database, has the same
+    marker. Ripping up that net alone and routing it again on a copy of
+    the database cleared it in one trial and not in a second, so the
+    stage has not been changed yet.
+  - ECO 1 rerouted 34 nets against its goal of 33. Its fourth and last
+    placement round still moved two nets that the ECO does not touch.
+  - ECO 2 could not be routed: the net `syndrome_head[4]`, which it
+    rewires, has Metal5 in its global-route guide on the new ECO 1
+    database, and a metal-only change may use only Metal2 to Metal4.
+  - The grade's sign-off on its new layout had not finished (DRC, mutants
+    and the planted fault), so the grade is not signed off with the
+    eight-place store.
+- The contention list of the interface specification ("Throughput and
+  latency") names the routing credits and a full local store, but not two
+  other causes found while checking it against the RTL: a direction whose
+  eight stall-queue credits are all taken, and the one-cycle turn of the
+  shared local push port when both directions have a local response
+  ready.
 - Three mutants survive on the base and two on the final revision and both
   ECOs: a footprint carry bit that only a 4 KB crossing reaches, which
   faults as illegal before any slot result is used; the reset of the
@@ -128,15 +152,13 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 - Placed cells are about 25% over the plan's first estimate, in the ordering
   tracker and the W holding buffer; the specification gives the corrected
   plan ("Cell count").
-- Release 1.4 is not yet named: run R14 signed off all five levels from an
-  empty folder, but the release run with the release bars has not been
-  run. Four mutants survive on the
-  grade: the footprint carry bit and the drop synchronizer's reset as on the
-  final revision, a write pointer bit of the tracker's shadow queue, and a
-  quarantine group decode stuck at 1 that only a clear of one group in the
-  same cycle as another group's fault shows. The testbench is locked, so no
-  test was added for them, and whether a port shows the last two has not
-  been worked out.
+- Release 1.4 (the 160 MHz grade) is not named. Four mutants survive on
+  the grade: the footprint carry bit and the drop synchronizer's reset as
+  on the final revision, a write pointer bit of the tracker's shadow queue,
+  and a quarantine group decode stuck at 1 that only a clear of one group
+  in the same cycle as another group's fault shows. The testbench is
+  locked, so no test was added for them, and whether a port shows the last
+  two has not been worked out.
 
 What is closed, with the run that closed each item, is in
 [runs/releases.rst](runs/releases.rst) ("Closed as of release 1.3").
