@@ -35,9 +35,9 @@ Rows from S1 on have ten region slots, those before it twelve.
      - 49071d8 (8393ad4 with the eight-place write store), the ECO patches
        and grade/grade160.patch
      - GDS from an empty folder, commits 22ab1ef to 2a60e9b: SIGNOFF PASS
-       for the base; the final revision and ECO 1 fail routing and DRC on
-       one Metal4 marker, ECO 1's rerouted nets 34 of 33, ECO 2 not routed;
-       the grade's sign-off not finished (26 checks passed)
+       for the base (29 checks) and the grade (30 checks); the final
+       revision and ECO 1 fail routing and DRC on one Metal4 marker, ECO 1's
+       rerouted nets 34 of 33, ECO 2 not routed
      - base +0.491, final +0.632, grade +0.054 (sign-off)
      - 0.00
      - base +0.061, final +0.062, grade +0.058 (sign-off)

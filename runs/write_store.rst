@@ -117,13 +117,11 @@ workload at the typical corner, cells after synthesis):
      - 51.16, none
      - 36,910, none
    * - 160 MHz grade
-     - not finished: 26 checks passed (timing, electrical, routing, LVS, IR
-       drop, bench and gate-level simulation among them), and DRC, mutants
-       and the planted fault were still running when this was written
+     - SIGNOFF PASS, 30 checks, all six own checks pass
      - +0.151, +0.054 (6.25 ns)
      - +0.070, +0.058
-     - 58.67, not recorded
-     - 36,910, not recorded
+     - 58.67, 58.88
+     - 36,910, 37,275
 
 Global routing ended with no overflow on the base, the final revision and
 the grade. The base's utilization at first placement is 49.24% (50.86%
@@ -159,7 +157,13 @@ guide check::
 The same routing passed on release 1.3's ECO 1 database. Here ECO 2 needs
 a route that keeps the net's Metal5 wiring, or another gate list.
 
-The final revision passed all six own checks (four-state, scan shift,
+The base, the final revision, ECO 1 and the grade passed all six own checks (four-state, scan shift,
 floorplan, clock report, clock power and hand-off views).
+The revision compares found outline, pins, macros and grid identical for
+base against final and for the final revision against ECO 1 and the grade,
+and the LEF abstracts of ECO 1 and the grade equal the final revision's.
+The compare with ECO 2 failed, since there is no ECO 2 database, and the
+compare of release 1.2's base with the new base was still running when this
+record was written.
 Not run: the release bars, and the pictures of the final revision, the ECOs
 and the grade.

@@ -28,7 +28,7 @@ coloured by unit. runs/spares_base.png shows the spare clusters on release
 
 ## Status
 
-**Status: the local write store has eight places in every level. Of the layouts with it, the base revision is signed off (run R15); the final revision, ECO 1 and ECO 2 are not, and the 160 MHz grade's sign-off has not finished. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
+**Status: the local write store has eight places in every level. Of the layouts with it (run R15), the base revision is signed off and the 160 MHz grade gives SIGNOFF PASS as well; the final revision, ECO 1 and ECO 2 are not signed off. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
 With four places, blocked and faulted single-beat writes reached only 800
 address checks per 1,000 cycles on every level. The RTL change (commit
 49071d8) gives 1,000 on the bench of every level and passes `make ci`.
@@ -38,9 +38,8 @@ the way) laid all five levels out again. The base revision gave SIGNOFF
 PASS (29 checks) with all its own checks. The final revision failed on one
 Metal4 spacing marker at slot bank 3's A_WEN pin, which ECO 1 inherits, ECO
 1 rerouted 34 nets against its goal of 33, and ECO 2's metal-only routing
-could not be made. The grade's sign-off had passed 26 checks, timing at
-6.25 ns among them (setup +0.054 ns, hold +0.058 ns), and had not finished
-DRC and mutants when this was written. The misses stand in signoff/pending, and
+could not be made. The grade gave SIGNOFF PASS (30 checks) at 6.25 ns,
+with setup +0.054 ns and hold +0.058 ns. The misses stand in signoff/pending, and
 runs/write_store.rst has the run and its figures.
 The table below still gives the layouts with four places: run R13 (commit
 efaa5f3) for base, final, ECO 1 and ECO 2, whose release run at bc4bc62
@@ -102,9 +101,6 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
   - ECO 2 could not be routed: the net `syndrome_head[4]`, which it
     rewires, has Metal5 in its global-route guide on the new ECO 1
     database, and a metal-only change may use only Metal2 to Metal4.
-  - The grade's sign-off on its new layout had not finished (DRC, mutants
-    and the planted fault), so the grade is not signed off with the
-    eight-place store.
 - The contention list of the interface specification ("Throughput and
   latency") names the routing credits and a full local store, but not two
   other causes found while checking it against the RTL: a direction whose
