@@ -528,13 +528,16 @@ any filler, moved 15 nets that the ECO did not touch, a clock net among
 them.
 Only the fillers under a new cell are removed, and the gaps left beside it
 are filled again with the kit's fillers after routing.
-The wires of the touched nets are removed, and the global and detailed
-routers route them incrementally.
+The wires of the touched nets are removed, and the nets are routed again
+in Metal2 to Metal4 in a scratch copy of the database in which every other
+net's wiring is held (``eco_route.py``, as for ECO 2 under "Routing in
+metal alone"); ``eco_splice.py`` copies their wiring back, so the router
+can't move another net.
 After routing, ``eco1_rerouted.py`` compares every net's wiring with the
 final revision's.
-If a net that the ECO did not touch has changed, the places of the change
-are excluded and the stage starts again from the final database, up to four
-rounds.
+If a net that the ECO did not touch has changed all the same, the places of
+the change are excluded and the stage starts again from the final database,
+up to four rounds.
 No legalization runs, so no existing cell can move.
 No repair is planned either, since the new logic is about six gates deep
 between registers.
@@ -608,11 +611,15 @@ Routing in metal alone
 The detailed router moves other nets to make room for a new connection,
 and it may use Metal5.
 So the touched nets are routed in a scratch copy of the database
-(``eco2_route.py``): every other net's wiring within 60 um of the touched
+(``eco_route.py``): every other net's wiring within 60 um of the touched
 pins, the router's patch rectangles included, becomes an obstruction, the
 other nets are removed, Metal2 to Metal4 are closed outside that window,
-and the touched nets are routed on Metal2 to Metal4 alone.
-``eco2_splice.py`` copies their wiring into the patched database, and the
+and the touched nets are routed on Metal2 to Metal4 alone, with the clock
+layer range set to the same three layers, since the global router's range
+also spans the clock nets' layers.
+The stage stops if a touched net had wiring on Metal5 or above in ECO 1's
+database.
+``eco_splice.py`` copies their wiring into the patched database, and the
 flow's finishing steps write the final database, netlist and GDS.
 ``eco2_changed.py`` then compares ECO 2's DEF with ECO 1's and fails on
 any component that differs (fillers included), any change of the special

@@ -33,9 +33,10 @@ eco2: eco2-synth
 
 ECO2_START := build/eco1/results/6_final
 ECO2_THREADS := $(NUM_CORES)
-ECO2_PYTHON = ECO2_START=$(CURDIR)/$(ECO2_START).odb ECO2_PATCHED=$(RESULTS)/5_eco2_patched.odb \
-	ECO2_TOUCHED=$(BUILD_DIR)/reports/eco2_nets.txt ECO2_ROUTED=$(RESULTS)/5_eco2_routed.odb \
-	ECO2_OUTPUT=$(RESULTS)/5_route.odb ECO2_REPORT_DIR=$(BUILD_DIR)/reports ECO2_THREADS=$(ECO2_THREADS) \
+ECO2_PYTHON = ECO_NAME=eco2 ECO_HOLD_UPPER=1 ECO_START=$(CURDIR)/$(ECO2_START).odb \
+	ECO_PATCHED=$(RESULTS)/5_eco2_patched.odb ECO_TOUCHED=$(BUILD_DIR)/reports/eco2_nets.txt \
+	ECO_ROUTED=$(RESULTS)/5_eco2_routed.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
+	ECO_REPORT_DIR=$(BUILD_DIR)/reports ECO_THREADS=$(ECO2_THREADS) \
 	openroad -python -exit -no_splash -threads $(ECO2_THREADS)
 
 # The netlist change, the scratch routing of the touched nets in Metal2 to
@@ -45,7 +46,7 @@ ECO2_PYTHON = ECO2_START=$(CURDIR)/$(ECO2_START).odb ECO2_PATCHED=$(RESULTS)/5_e
 eco2-layout:
 	@mkdir -p $(RESULTS) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@hash=$$( (cat $(ECO2_START).odb.hash; echo $(TOOLS) $(NUM_CORES) $(OVERRIDES); \
-		cat eco/eco1.patch eco/eco2.patch $(addprefix $(FLOW_SCRIPTS)/,eco2.tcl eco2_route.py eco2_splice.py eco2_changed.py)) \
+		cat eco/eco1.patch eco/eco2.patch $(addprefix $(FLOW_SCRIPTS)/,eco2.tcl eco_route.py eco_splice.py eco2_changed.py)) \
 		| sha256sum | cut -c1-16); \
 	if [ -f $(RESULTS)/6_final.odb ] && [ "$$(cat $(RESULTS)/6_final.odb.hash 2>/dev/null)" = "$$hash" ]; then \
 		echo "eco2: 6_final.odb matches inputs $$hash, skipped"; \
@@ -56,8 +57,8 @@ eco2-layout:
 		cp $(ECO2_START).sdc $(RESULTS)/5_eco2_start.sdc && \
 		cp $(ECO2_START).sdc $(RESULTS)/5_route.sdc && \
 		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco2.tcl RUN_LOG_NAME_STEM=5_7_eco2 && \
-		$(ECO2_PYTHON) $(FLOW_SCRIPTS)/eco2_route.py 2>&1 | tee $(BUILD_DIR)/logs/5_8_eco2_route.log && \
-		$(ECO2_PYTHON) $(FLOW_SCRIPTS)/eco2_splice.py 2>&1 | tee $(BUILD_DIR)/logs/5_9_eco2_splice.log && \
+		$(ECO2_PYTHON) $(FLOW_SCRIPTS)/eco_route.py 2>&1 | tee $(BUILD_DIR)/logs/5_8_eco2_route.log && \
+		$(ECO2_PYTHON) $(FLOW_SCRIPTS)/eco_splice.py 2>&1 | tee $(BUILD_DIR)/logs/5_9_eco2_splice.log && \
 		test -f $(RESULTS)/5_route.odb && \
 		$(ORFS) do-finish do-gds && \
 		python3 $(FLOW_SCRIPTS)/eco2_changed.py $(ECO2_START).def $(RESULTS)/6_final.def \

@@ -2,8 +2,8 @@
 # is set, and revision field 3
 # Both changes are built from spare a21oi cells, so no cell is added,
 # removed, moved or resized. This session changes the netlist and removes
-# the touched nets' wiring; eco2_route.py routes them in Metal2 to Metal4
-# and eco2_splice.py puts that wiring into this database.
+# the touched nets' wiring; eco_route.py routes them in Metal2 to Metal4
+# and eco_splice.py puts that wiring into this database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco2_start.odb 5_eco2_start.sdc
 

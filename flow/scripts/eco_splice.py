@@ -1,6 +1,7 @@
-# ECO 2 wiring copied from the scratch routing into the patched database
-# Run by openroad -python. Environment: ECO2_PATCHED, ECO2_ROUTED,
-# ECO2_TOUCHED, ECO2_OUTPUT. Each touched net's wire is decoded in the
+# An ECO's wiring copied from the scratch routing (eco_route.py) into the
+# patched database, for ECO 1 and ECO 2
+# Run by openroad -python. Environment: ECO_NAME, ECO_PATCHED, ECO_ROUTED,
+# ECO_TOUCHED, ECO_OUTPUT. Each touched net's wire is decoded in the
 # scratch database and encoded again on the net of the same name, with its
 # pins and vias looked up by name.
 
@@ -10,8 +11,11 @@ import sys
 import odb
 
 
+NAME = os.environ["ECO_NAME"]
+
+
 def fail(message):
-    print("eco2_splice: error: " + message)
+    print("%s_splice: error: %s" % (NAME, message))
     sys.exit(1)
 
 
@@ -21,10 +25,10 @@ def load(path):
     return database, database.getChip().getBlock()
 
 
-patched_db, block = load(os.environ["ECO2_PATCHED"])
-routed_db, routed = load(os.environ["ECO2_ROUTED"])
+patched_db, block = load(os.environ["ECO_PATCHED"])
+routed_db, routed = load(os.environ["ECO_ROUTED"])
 technology = block.getTech()
-with open(os.environ["ECO2_TOUCHED"]) as stream:
+with open(os.environ["ECO_TOUCHED"]) as stream:
     touched = sorted(line.strip() for line in stream if line.strip())
 
 Decoder = odb.dbWireDecoder
@@ -101,5 +105,5 @@ for name in touched:
     encoder.end()
     copied += 1
 
-odb.write_db(patched_db, os.environ["ECO2_OUTPUT"])
-print("eco2_splice: wiring of %d nets copied" % copied)
+odb.write_db(patched_db, os.environ["ECO_OUTPUT"])
+print(NAME + "_splice: wiring of %d nets copied" % copied)

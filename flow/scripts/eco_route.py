@@ -1,14 +1,19 @@
-# ECO 2 routing of the touched nets in Metal2 to Metal4 alone
-# Run by openroad -python. Environment: ECO2_START (ECO 1's routed
-# database), ECO2_PATCHED (eco2.tcl's database), ECO2_TOUCHED (their names),
-# ECO2_ROUTED (the scratch database written here), ECO2_REPORT_DIR,
-# ECO2_THREADS.
+# Routing of an ECO's touched nets in Metal2 to Metal4 alone, for ECO 1
+# and ECO 2
+# Run by openroad -python. Environment: ECO_NAME (eco1 or eco2, which names
+# the messages and the violation report), ECO_START (the routed database
+# that the ECO starts from), ECO_PATCHED (the ECO script's database, with
+# the touched nets' wiring removed), ECO_TOUCHED (their names), ECO_ROUTED
+# (the scratch database written here), ECO_REPORT_DIR, ECO_THREADS, and
+# ECO_HOLD_UPPER (1 where the ECO is made in metal below Metal5 alone, as
+# ECO 2 is: a touched net with wiring on Metal5 or above in the start
+# database then stops the stage).
 #
 # The detailed router moves other nets' wiring when a new connection needs
 # room, so it never sees them as nets here. In this scratch copy every other
 # net's wiring near the change becomes an obstruction and the nets
 # themselves are removed, and obstructions on Metal2 to Metal4 close
-# everything outside a window around the touched pins. eco2_splice.py then
+# everything outside a window around the touched pins. eco_splice.py then
 # copies only the touched nets' new wiring into the patched database. Held
 # nets made special in place would need no copy, but they crash the
 # detailed router when it writes pin access back (DRT updateDbAccessPoints).
@@ -26,8 +31,11 @@ MARGIN_UM = 60
 RECT_OPCODE = 14
 
 
+NAME = os.environ["ECO_NAME"]
+
+
 def fail(message):
-    print("eco2_route: error: " + message)
+    print("%s_route: error: %s" % (NAME, message))
     sys.exit(1)
 
 
@@ -87,16 +95,17 @@ def wire_patches(wire):
     return found
 
 
-with open(os.environ["ECO2_TOUCHED"]) as stream:
+with open(os.environ["ECO_TOUCHED"]) as stream:
     touched = {line.strip() for line in stream if line.strip()}
 if not touched:
     fail("no touched nets listed")
 
-# Touched nets may not have had wiring on the held layers
+# In a metal-only change, touched nets may not have had wiring on the held
+# layers
 start = odb.dbDatabase.create()
-odb.read_db(start, os.environ["ECO2_START"])
+odb.read_db(start, os.environ["ECO_START"])
 start_block = start.getChip().getBlock()
-for name in sorted(touched):
+for name in sorted(touched) if os.environ["ECO_HOLD_UPPER"] == "1" else []:
     net = start_block.findNet(name)
     if net is None or net.getWire() is None:
         continue
@@ -106,8 +115,8 @@ for name in sorted(touched):
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
-design.readDb(os.environ["ECO2_PATCHED"])
-openroad.set_thread_count(int(os.environ.get("ECO2_THREADS", "4")))
+design.readDb(os.environ["ECO_PATCHED"])
+openroad.set_thread_count(int(os.environ["ECO_THREADS"]))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 technology = block.getTech()
@@ -127,7 +136,7 @@ margin = MARGIN_UM * dbu
 die = block.getDieArea()
 window = (max(min(xs) - margin, die.xMin()), max(min(ys) - margin, die.yMin()),
           min(max(xs) + margin, die.xMax()), min(max(ys) + margin, die.yMax()))
-print("eco2_route: window (%.1f %.1f) to (%.1f %.1f) um" % tuple(value / dbu for value in window))
+print(NAME + "_route: window (%.1f %.1f) to (%.1f %.1f) um" % tuple(value / dbu for value in window))
 
 
 def in_window(box):
@@ -161,14 +170,16 @@ for layer in ROUTE_LAYERS:
     for box in outside:
         if box[2] > box[0] and box[3] > box[1]:
             odb.dbObstruction_create(block, technology.findLayer(layer), *box)
-print("eco2_route: %d obstructions from other nets' wiring, %d other nets removed, %d nets to route" % (
+print(NAME + "_route: %d obstructions from other nets' wiring, %d other nets removed, %d nets to route" % (
     obstructions, removed, len(touched)))
 
-report_dir = os.environ["ECO2_REPORT_DIR"]
-design.evalTclString("set_routing_layers -signal Metal2-Metal4")
+report_dir = os.environ["ECO_REPORT_DIR"]
+# Clock nets' layers bound the global router's range too, and left at
+# their default they let it put a touched net's guide on Metal5
+design.evalTclString("set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4")
 design.evalTclString("global_route -verbose")
 design.evalTclString("detailed_route -droute_end_iter 64 "
-                     "-output_drc %s/eco2_drc.rpt -verbose 1" % report_dir)
+                     "-output_drc %s/%s_drc.rpt -verbose 1" % (report_dir, NAME))
 
 # Every touched net with two or more pins must now be routed within the
 # allowed layers
@@ -182,10 +193,10 @@ for name in sorted(touched):
     layers = {layer for layer, via, box in wire_shapes(net.getWire())}
     if layers - {"Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"}:
         fail("touched net %s was routed on %s" % (name, " ".join(sorted(layers))))
-with open(os.path.join(report_dir, "eco2_drc.rpt")) as stream:
+with open(os.path.join(report_dir, NAME + "_drc.rpt")) as stream:
     violations = sum(1 for line in stream if line.startswith("violation type"))
 if violations:
-    fail("%d routing violations left, see %s/eco2_drc.rpt" % (violations, report_dir))
+    fail("%d routing violations left, see %s/%s_drc.rpt" % (violations, report_dir, NAME))
 
-odb.write_db(block.getDb(), os.environ["ECO2_ROUTED"])
-print("eco2_route: %d nets routed in Metal2 to Metal4, no violation" % len(touched))
+odb.write_db(block.getDb(), os.environ["ECO_ROUTED"])
+print(NAME + "_route: %d nets routed in Metal2 to Metal4, no violation" % len(touched))
