@@ -2,7 +2,8 @@
 # The gates below are derived by hand from the patched syndrome unit and ID
 # register (eco/eco1.patch). They are placed on free sites beside their
 # fan-in, in place of fillers, and only the nets that they touch are routed
-# again. No existing cell moves.
+# again, in Metal2 to Metal4 with every other net's wiring held. No existing
+# cell moves.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco1_start.odb 5_eco1_start.sdc
 set_propagated_clock [all_clocks]
@@ -214,9 +215,6 @@ proc eco_cell {name master connections} {
   return $output
 }
 
-# The global router follows every edit from here
-global_route -start_incremental -allow_congestion
-
 # Fault kind
 # quarantine_n = ~(cause == 5), counted = fault_valid & ~quarantine
 set quarantine_n [eco_cell quarantine_n sg13g2_nand3b_1 [list A_N [dict get $cause 1] B [dict get $cause 2] C [dict get $cause 0]]]
@@ -390,7 +388,9 @@ dict for {name pins} $rewired {
 }
 close $stream
 
-# Routing of the touched nets
+# Wiring of the touched nets goes; eco_route.py routes them in a scratch
+# copy where every other net is held, eco_splice.py puts that wiring into
+# this database, and eco1_finish.tcl fills, checks and times the result
 foreach net [dict values $touched] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set wire [$net getWire]
@@ -398,23 +398,4 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_def $::env(RESULTS_DIR)/5_eco1_routed.def
-
-# Timing with sign-off's extraction
-source $::env(ACU_ROOT)/flow/scripts/extract_corners.tcl
-acu_extract_corners $::env(RESULTS_DIR)/5_eco1
-source $::env(ACU_ROOT)/flow/scripts/eco_figures.tcl
-utl::info FLW 980 "ECO 1 routed: [acu_eco_format [acu_eco_figures]]"
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay min -group_path_count 3 -format end
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -through [get_nets -quiet {u_syndrome/eco1_*}] -path_delay max
-report_checks -through [get_nets -quiet {u_syndrome/eco1_*}] -path_delay min
+orfs_write_db $::env(RESULTS_DIR)/5_eco1_patched.odb
