@@ -82,7 +82,8 @@ ROUTE_HASH := $(call digest,$(GRT_HASH),flow/config.mk $(if $(GRADE),$(FLOW_CONF
 # (run V4).
 # A grade takes its own from its settings file.
 ECO_SETUP_TARGET := $(if $(GRADE),$(call grade_setting,ACU_GRADE_ECO_SETUP_TARGET),$(if $(filter final,$(REV)),0.59,0.44))
-ECO_HASH := $(call digest,$(ROUTE_HASH) $(ECO_SETUP_TARGET),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_repair.tcl eco_figures.tcl extract_corners.tcl),)
+ECO_HASH := $(call digest,$(ROUTE_HASH) $(ECO_SETUP_TARGET),$(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_repair.tcl eco_figures.tcl extract_corners.tcl \
+	reroute.tcl eco_route.py eco_splice.py reroute_finish.tcl),)
 FINAL_HASH := $(ECO_HASH)
 
 # $(1) stage, $(2) database it leaves, $(3) hash, $(4) ORFS steps
@@ -123,7 +124,15 @@ grt: cts
 route: grt
 	$(call run_stage,route,5_route.odb,$(ROUTE_HASH),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Timing ECO on the routed database; it rewrites 5_route.odb from 5_3_fillcell.odb
+# Timing ECO on the routed database; it rewrites 5_route.odb from 5_3_fillcell.odb.
+# Signal nets that the router still leaves in violation are then routed
+# again in Metal2 to Metal4 in a scratch copy where every other net is held
+# (reroute.tcl, eco_route.py, eco_splice.py, reroute_finish.tcl).
+REROUTE_PYTHON = ECO_NAME=reroute ECO_HOLD_UPPER=0 ECO_START=$(RESULTS)/5_route.odb \
+	ECO_PATCHED=$(RESULTS)/5_reroute_patched.odb ECO_TOUCHED=$(BUILD_DIR)/reports/reroute_nets.txt \
+	ECO_ROUTED=$(RESULTS)/5_reroute_scratch.odb ECO_OUTPUT=$(RESULTS)/5_reroute_spliced.odb \
+	ECO_REPORT_DIR=$(BUILD_DIR)/reports ECO_THREADS=$(NUM_CORES) \
+	openroad -python -exit -no_splash -threads $(NUM_CORES)
 eco: route
 	@if [ -f $(RESULTS)/5_route.eco ] && [ "$$(cat $(RESULTS)/5_route.eco.hash 2>/dev/null)" = "$(ECO_HASH)" ]; then \
 		echo "eco: matches inputs $(ECO_HASH), skipped"; \
@@ -134,6 +143,12 @@ eco: route
 		{ [ ! -f $(RESULTS)/5_eco.repair ] || \
 			$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair \
 				ACU_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET); } && \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/reroute.tcl RUN_LOG_NAME_STEM=5_6_reroute && \
+		{ [ ! -s $(BUILD_DIR)/reports/reroute_nets.txt ] || \
+			{ $(REROUTE_PYTHON) $(FLOW_SCRIPTS)/eco_route.py > $(BUILD_DIR)/logs/5_7_reroute_route.log 2>&1 && \
+			$(REROUTE_PYTHON) $(FLOW_SCRIPTS)/eco_splice.py > $(BUILD_DIR)/logs/5_8_reroute_splice.log 2>&1 && \
+			$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/reroute_finish.tcl RUN_LOG_NAME_STEM=5_9_reroute_finish; } || \
+			{ tail -n 3 $(BUILD_DIR)/logs/5_[78]_reroute_*.log; false; }; } && \
 		touch $(RESULTS)/5_route.eco && echo $(ECO_HASH) > $(RESULTS)/5_route.eco.hash; \
 	fi
 

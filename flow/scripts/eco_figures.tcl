@@ -170,7 +170,9 @@ proc acu_route_violation_nets {report} {
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    # Split on spaces, not as a Tcl list, which would drop the backslashes
+    # of escaped names such as gen_slot_ram\[3\] that the database keeps
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
         lappend names $name
       }

@@ -94,13 +94,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets that the router left in violation are routed again
-foreach name [acu_route_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Nets that the router leaves in violation are routed again after this
+# session, with every other net held (reroute.tcl)
 global_route -end_incremental -allow_congestion
 
 # Route and antennas

@@ -140,11 +140,11 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
   vias and repeats when the router still moves another net; it needed two
   rounds in release 1.3, and nothing bounds the rounds that another change
   would need.
-- ECO 2's routing of the touched nets runs on a scratch copy with every
-  other net's wiring as obstructions and copies the wiring back by the
-  project's own script (`eco2_splice.py`), since the detailed router
-  crashed with the held nets made special in place; another metal-only
-  change would use the same scripts.
+- The routing of ECO 1's and ECO 2's touched nets, and of nets that the
+  router leaves in violation in the eco stage, runs on a scratch copy with
+  every other net's wiring as obstructions and copies the wiring back by
+  the project's own script (`eco_splice.py`), since the detailed router
+  crashed with the held nets made special in place.
 - Placed cells are about 25% over the plan's first estimate, in the ordering
   tracker and the W holding buffer; the specification gives the corrected
   plan ("Cell count").
@@ -166,7 +166,7 @@ The test command is `make ci` (what `.ci/run` calls).
 | command | what it does |
 | --- | --- |
 | `make ci` | bench, coverage, mutants and the four-state check of both revisions, of both ECOs' patched copies and of the 160 MHz grade's copy, ECO 1's flood and ID tests on the frozen RTL, ECO 2's irq test on ECO 1, the base flow through global placement with its checks (the spare checks among them), and early sign-off of the base's placement and the grade's floorplan |
-| `make final REV=base` | the layout of one revision to GDS in build/REV, stage by stage (synth, floorplan, gpl, place, cts, grt, route, eco, final), each skipped while its inputs are unchanged |
+| `make final REV=base` | the layout of one revision to GDS in build/REV, stage by stage (synth, floorplan, gpl, place, cts, grt, route, eco, final), each skipped while its inputs are unchanged; the eco stage repairs timing on the routed database and then routes any signal net that the router left in violation again, in Metal2 to Metal4 with every other net held |
 | `make signoff` | both revisions rebuilt to GDS side by side, ECO 1 on the rebuilt final database and ECO 2 on ECO 1's, the 160 MHz grade once the base is done, `signoff run --record` on all five, and the project's own checks: four-state, scan shift, floorplan with the spares' reach, clock tree, clock power, hand-off views, the revision compares (release 1.2's base among them), and the ECOs' and the grade's LEF against the final revision's; `SIGNOFF_RELEASE=1` runs the release bars instead of recording |
 | `make eco1` | ECO 1: the patched copy in build/eco1/src, its synthesis as the reference for equivalence, and flow/scripts/eco1.tcl on the final revision's routed database, then GDS (`REV=final BUILD_NAME=eco1` for the reports below) |
 | `make eco2` | ECO 2: the doubly patched copy in build/eco2/src, its synthesis, ECO 1, and flow/scripts/eco2.tcl with the scratch routing and splice on ECO 1's routed database, then GDS and the compare with ECO 1's DEF (`REV=final BUILD_NAME=eco2` for the reports below) |
