@@ -211,8 +211,13 @@ Contention means any of the following: the other channel taking the walk in
 the same cycle, a configuration access, a full downstream slice, an ID whose
 count of passed and unanswered transactions is at 31, an open local response
 of the same ID, a stream under rewrite lock, no free routing credit (16 writes
-admitted whose W bursts have not yet been forwarded or dropped), or a full
-local response store for its direction.
+admitted whose W bursts have not yet been forwarded or dropped), no free
+stall-queue credit for its direction (8 transactions of that direction
+admitted that have not yet left the ordering tracker), a full local response
+store for its direction, or a local response of the other direction waiting
+to be stored in the same cycle.
+The two directions share one push port into the local response stores, so
+when both have a local response waiting they take it in alternate cycles.
 
 A passed write's W beats leave downstream only after its address has been
 decided, and never before.

@@ -101,12 +101,6 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
   - ECO 2 could not be routed: the net `syndrome_head[4]`, which it
     rewires, has Metal5 in its global-route guide on the new ECO 1
     database, and a metal-only change may use only Metal2 to Metal4.
-- The contention list of the interface specification ("Throughput and
-  latency") names the routing credits and a full local store, but not two
-  other causes found while checking it against the RTL: a direction whose
-  eight stall-queue credits are all taken, and the one-cycle turn of the
-  shared local push port when both directions have a local response
-  ready.
 - Three mutants survive on the base and two on the final revision and both
   ECOs: a footprint carry bit that only a 4 KB crossing reaches, which
   faults as illegal before any slot result is used; the reset of the
