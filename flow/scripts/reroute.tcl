@@ -28,17 +28,18 @@ if {[llength $names] > 0} {
   puts $stream [join $names \n]
 }
 close $stream
-if {[llength $names] == 0} {
-  return
-}
-set block [ord::get_db_block]
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 984 "no net $name in the routed database"
+
+# The script runs at top level, where return would be an error
+if {[llength $names] > 0} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "no net $name in the routed database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  orfs_write_db $::env(RESULTS_DIR)/5_reroute_patched.odb
 }
-orfs_write_db $::env(RESULTS_DIR)/5_reroute_patched.odb
