@@ -4,7 +4,10 @@
 # database, and SCAN_CHAINS the chain report beside it
 SCAN_ODB ?=
 SCAN_CHAINS ?=
-SCAN_DIR ?= build/h_scan/$(BUILD_NAME)
+# Set here and not taken from the environment, where an outer make of
+# another build has exported its own, so that builds checked side by side
+# never share a folder
+SCAN_DIR := build/h_scan/$(BUILD_NAME)
 export SCAN_DIR
 
 .PHONY: scan-sim test-scan-sim
