@@ -1,5 +1,5 @@
-Local write store at eight places (run R15)
-===========================================
+Local write store at eight places (runs R15 and R16)
+======================================================
 
 The testbench's ordering run ends with 1,300 blocked single-beat writes, each
 with its W beat in the same cycle, and asks for one address check per cycle
@@ -167,3 +167,127 @@ compare of release 1.2's base with the new base was still running when this
 record was written.
 Not run: the release bars, and the pictures of the final revision, the ECOs
 and the grade.
+
+Run R16
+-------
+
+Three changes to the flow mend R15's misses. Each routes a few nets in
+Metal2 to Metal4 in a scratch copy of the database in which every other
+net's wiring is an obstruction, and copies the wiring back
+(``eco_route.py`` and ``eco_splice.py``, until now ECO 2's own scripts).
+
+* The final revision's marker came from a Via4 that the detailed router
+  put at (1017.12, 1144.92) um on slot bank 3's A_WEN net: its Metal4 pad
+  ends 0.035 um above the bank's VSS pin, which runs on Metal4 up to the
+  bank's edge. The net came down from a Metal5 run along the bank's edge,
+  and neither the routing stage (6 markers after 60 iterations) nor the
+  eco stage (2 after 64) found another place for the via. The eco stage
+  meant to rip up and route such nets, but its report reader split the
+  net names as a Tcl list, which drops the backslashes of
+  ``gen_slot_ram\[3\]``, so it found no net and rerouted nothing, in R15
+  and in earlier runs alike. The eco stage now ends with ``reroute.tcl``,
+  which reads the router's last report and, for every signal net in it,
+  removes the wiring and has it routed again with every other net held.
+  A temporary Metal4 keep-out around the marker, tried first on a copy of
+  R15's database, still left both markers after the 64 iterations.
+* ECO 1's in-place routing let the detailed router move neighbours. Its
+  touched nets are now routed the same way, so no other net can change.
+* ECO 2's scratch routing gave only the signal nets' layer range. The
+  global router's range also covers the clock layers, which were left at
+  their default, so it reached Metal5 and put ``syndrome_head[4]``'s guide
+  there. ``set_routing_layers`` now gives ``-clock Metal2-Metal4`` too.
+
+The first attempt at the run (commit 87f7ddc) stopped in the eco stage of
+the base revision and the grade: with no net to route, ``reroute.tcl``
+returned at top level, which OpenROAD reports as an error. Commit d30944f
+mends that, and ``make signoff`` ran again from the start at d30944f in
+R15's build folder, with the locked limits beside the checkout. Synthesis
+to detailed routing of every level matched its input hash and was kept,
+and the eco stage, ECO 1, ECO 2, the finishing steps and every sign-off ran
+again.
+
+Results
+~~~~~~~
+
+The eco stage's new step, on the final revision::
+
+    [INFO FLW-0983] 2 violations in eco_drc.rpt, 1 signal nets: gen_slot_ram\[3\].u_slot_ram/net17012
+    reroute_route: window (646.4 1084.5) to (1082.5 1216.1) um
+    reroute_route: 1 nets routed in Metal2 to Metal4, no violation
+    [INFO FLW-0986] rerouted: setup WNS 0.491 ns (slow), 0.638 ns with the test controls low, hold WNS 0.062 ns, 0 slew and 0 capacitance violations, 0 bank inputs over 0.535 ns
+
+The base revision and the grade had no net in violation, and their
+sign-off figures equal R15's.
+ECO 1 and ECO 2 each needed one round::
+
+    eco1_route: 32 nets routed in Metal2 to Metal4, no violation
+    eco1_rerouted: 32 nets changed, 0 of them not touched by the ECO
+    eco2_route: 13 nets routed in Metal2 to Metal4, no violation
+    eco2_changed: only touched nets changed, on Metal1 to Metal4 and Via1 to Via3
+
+Sign-off figures of R16 beside R15's (setup at the slow corner and hold at
+the fast corner in ``func`` mode, power on the workload at the typical
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict, R15 then R16
+     - setup (ns), R16
+     - hold (ns), R16
+     - power (mW), R16
+     - rerouted nets, R16
+   * - base
+     - SIGNOFF PASS (29 checks), then the same
+     - +0.491
+     - +0.061
+     - 49.90
+     - —
+   * - final
+     - FAIL on routing and DRC, then SIGNOFF PASS (29 checks)
+     - +0.632
+     - +0.062
+     - 50.74
+     - —
+   * - ECO 1
+     - FAIL on routing, DRC and goals, then SIGNOFF PASS (31 checks)
+     - +0.632 (0.3 ps over the final's)
+     - +0.062
+     - 51.25
+     - 32 of at most 33
+   * - ECO 2
+     - no database, then SIGNOFF PASS (31 checks)
+     - +0.632 (0.2 ps under ECO 1's)
+     - +0.062
+     - 51.25
+     - 13 of at most 13
+   * - 160 MHz grade
+     - SIGNOFF PASS (30 checks), then the same
+     - +0.054 (6.25 ns)
+     - +0.058
+     - 58.88
+     - —
+
+All 30 own checks of the levels ran, and 29 passed in the run. The eight
+revision and LEF compares passed, release 1.2's base against the new base
+among them. The grade's scan shift
+simulation failed, with its 0011 pattern passing, because every level's
+simulation used ``build/h_scan/base``: ``make signoff`` exported that
+folder to the levels' sub-makes, and the grade's and ECO 2's ran in the
+same minute. Commit 87df3a6 gives each build its own folder, and the check
+then passed alone on R16's grade database::
+
+    SCAN PASS: grade160, 8737 flops in 8 chains, 91 spare flops in none, 96 s
+
+In R15 the five simulations had happened not to overlap.
+The compare of release 1.2's base with the new base, still running when
+R15's record was written, passed in R15.
+
+The pictures of the final revision (``route_final.png``,
+``congestion_final.png``), the grade (``route_grade160.png``,
+``congestion_grade160.png``), ECO 1's cells (``eco1_cells.png``) and ECO 2's
+spares (``eco2_spares.png``) were made again from R16's databases
+(``make pictures``, ``make eco1-picture``, ``make eco2-picture``), and
+replace those of the earlier runs that name them.
+Not run: the release bars.

@@ -20,7 +20,7 @@ revision 3 laid out afresh at 6.25 ns in the same outline.
 
 <img src="runs/route_base.png" alt="Routed base revision" width="360">
 
-The picture is the routed base revision of run R15: the ten slot banks in
+The picture is the routed base revision of run R15, whose sign-off figures run R16 repeats: the ten slot banks in
 five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit. runs/spares_base.png shows the spare clusters on release
@@ -28,25 +28,26 @@ coloured by unit. runs/spares_base.png shows the spare clusters on release
 
 ## Status
 
-**Status: the local write store has eight places in every level. Of the layouts with it (run R15), the base revision is signed off and the 160 MHz grade gives SIGNOFF PASS as well; the final revision, ECO 1 and ECO 2 are not signed off. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
+**Status: the local write store has eight places in every level, and run R16 signs off all five levels: base, final, ECO 1, ECO 2 and the 160 MHz grade give SIGNOFF PASS, and their own checks pass. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
 With four places, blocked and faulted single-beat writes reached only 800
 address checks per 1,000 cycles on every level. The RTL change (commit
 49071d8) gives 1,000 on the bench of every level and passes `make ci`.
-Run R15 (`make signoff` from an empty build folder, the locked limits
-beside the checkout, at commits 22ab1ef to 2a60e9b with three flow fixes on
-the way) laid all five levels out again. The base revision gave SIGNOFF
-PASS (29 checks) with all its own checks. The final revision failed on one
-Metal4 spacing marker at slot bank 3's A_WEN pin, which ECO 1 inherits, ECO
-1 rerouted 34 nets against its goal of 33, and ECO 2's metal-only routing
-could not be made. The grade gave SIGNOFF PASS (30 checks) at 6.25 ns,
-with setup +0.054 ns and hold +0.058 ns. The misses stand in signoff/pending, and
-runs/write_store.rst has the run and its figures.
-The table below still gives the layouts with four places: run R13 (commit
-efaa5f3) for base, final, ECO 1 and ECO 2, whose release run at bc4bc62
-passed the release bars, and run R14 (ee1768c) for the grade, recorded in
-runs/signoff.csv. The previous releases are 1.2 (d43f60a, run R11), 1.1
-(3c27c63, run R10) and 1.0 (f451a0a, run R7). Release 1.4, the 160 MHz
-grade, is not named.
+Run R15 laid the five levels out again with it. The final revision kept
+one Metal4 spacing marker at slot bank 3's A_WEN pin, ECO 1 moved two nets
+that it does not touch, and ECO 2 could not be routed in metal alone.
+Commits 40a1828 to d30944f route such nets again in a scratch copy of the
+database where every other net is held, and run R16 (`make signoff` at
+d30944f in R15's build folder, where every stage up to detailed routing
+matched its input hash and was kept, with the locked limits beside the
+checkout) gave SIGNOFF PASS on every level. One own check, the grade's
+scan shift simulation, failed in that run because it shared its folder with
+ECO 2's, which ran in the same minute. Commit 87df3a6 gives each build its
+own folder, and the check then passed alone on R16's grade database.
+runs/write_store.rst has both runs, and the table below gives R16's
+figures, recorded in runs/signoff.csv.
+The previous releases are 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10)
+and 1.0 (f451a0a, run R7). Release 1.4, the 160 MHz grade, is not named,
+and the release bars have not been run on the eight-place layouts.
 RTL is frozen at 8393ad4 apart from the local write store, and the ECOs'
 changes are the patches eco/eco1.patch and eco/eco2.patch.
 Each release, with its runs, full tables and what it closed, is in
@@ -63,22 +64,22 @@ specification column's except where its cell gives its own.
 
 | target | specification | base | final | ECO 1 | ECO 2 | 160 MHz grade | from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks; 30 with the release bars | PASS, 29 checks; 30 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 31 checks; 32 with the release bars | PASS, 30 checks (R14); release bars not yet run | `make signoff` (R13), `make signoff SIGNOFF_RELEASE=1` at bc4bc62 |
-| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.530 / +1.920 / +2.588 ns | +0.604 / +1.856 / +2.540 ns | slow +0.6038 ns, 0.2 ps better than the final's +0.6036 ns | slow +0.6038 ns (equal) | +0.151 / +1.226 / +1.759 ns at 6.25 ns | `signoff run` |
-| hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | fast +0.049 ns (equal) | fast +0.049 ns (equal) | +0.196 / +0.126 / +0.070 ns | `signoff run` |
-| setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +3.861 / +5.285 / +6.083 ns | +4.278 / +5.431 / +6.063 ns | — | — | +3.207 / +4.403 / +5.079 ns | `signoff run` |
-| hold WNS, shift, slow / typ / fast | at least 0 | +0.167 / +0.114 / +0.069 ns | +0.134 / +0.098 / +0.049 ns | — | — | +0.196 / +0.126 / +0.070 ns | `signoff run` |
+| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks | `make signoff` (R16); the release bars not run |
+| setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.491 / +1.948 / +2.586 ns | +0.632 / +1.895 / +2.594 ns | slow +0.6323 ns, 0.3 ps better than the final's +0.6320 ns | slow +0.6321 ns, 0.2 ps under ECO 1's | +0.054 / +1.057 / +1.644 ns at 6.25 ns | `signoff run` |
+| hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.177 / +0.114 / +0.061 ns | +0.135 / +0.107 / +0.062 ns | fast +0.0624 ns, 0.2 ps better than the final's | fast +0.0624 ns (equal to ECO 1's) | +0.198 / +0.123 / +0.058 ns | `signoff run` |
+| setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +4.125 / +5.425 / +6.176 ns | +4.337 / +5.498 / +6.146 ns | — | — | +2.112 / +3.740 / +4.678 ns | `signoff run` |
+| hold WNS, shift, slow / typ / fast | at least 0 | +0.201 / +0.114 / +0.061 ns | +0.177 / +0.107 / +0.062 ns | — | — | +0.204 / +0.123 / +0.058 ns | `signoff run` |
 | TNS; slew, capacitance, fanout, port buffers | 0; Liberty's and the SDC's limits, with the ECOs' port budgets (`irq` 10 ns on `hclk`) | 0 in every mode and corner; met | 0 in every mode and corner; met | met, port budgets included | met, port budgets included | 0 in every mode and corner; met | `signoff run` |
 | checks, and W and R beats, per 1,000 cycles; check latency | 1,000, and 1,000 each; at most 6 cycles | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6 | 1,000, 1,000 and 1,000; 6, on the RTL and the netlist | bench, `+test=workload`; runs/signoff.csv for the ECOs |
-| cells after synthesis; placed, then routed | about 29,500 (32,000 final) | 32,305 (30,311 logic cells); 36,958, then 40,265, and 2,002 spares | 36,884 (34,608 logic cells); 41,702, then 44,962, and 2,002 spares | — | — | 36,910; 44,917, then 48,230, and 2,002 spares | synthesis report, sign-off `size`, `3_place.odb`, `6_final.odb` |
-| ECO change: cells moved, removed, resized; added; nets rerouted | 0; ECO 1 at most 14, ECO 2 none; at most 33 and 13 | — | — | 0 moved; 14 added; 33 nets | 0, 0, 0; none added (3 spares taken); 13 nets | — (laid out afresh) | sign-off `frozen` |
-| utilization at first placement | 49% base, 53% final | 49.03%, 50.65% with the spares | 53.29%, 54.92% with the spares | — | — | 53.98%, 55.60% with the spares | `make check-floorplan` |
-| spare cells | a cluster of each kind within 150 um of every cell, reachable without crossing a bank | 91 clusters, farthest cell 138.1 um | same clusters, farthest cell 138.2 um | — | — | same clusters, farthest cell 137.0 um in the routed layout | `make check-floorplan` |
+| cells after synthesis; placed, then routed | about 29,500 (32,000 final) | 32,570; 37,200, then 40,502, and 2,002 spares | 37,249; 42,192, then 45,481, and 2,002 spares | 37,238; 45,495 routed | 37,275; 45,495 routed | 37,275; 43,481, then 46,806, and 2,002 spares | synthesis report, sign-off `size`, `3_place.odb`, `6_final.odb` |
+| ECO change: cells moved, removed, resized; added; nets rerouted | 0; ECO 1 at most 14, ECO 2 none; at most 33 and 13 | — | — | 0 moved; 14 added; 32 nets | 0, 0, 0; none added (3 spares taken); 13 nets | — (laid out afresh) | sign-off `frozen` |
+| utilization at first placement | 49% base, 53% final | 49.24%, 50.86% with the spares | 53.66%, 55.29% with the spares | — | — | 54.27%, 55.90% with the spares | `make check-floorplan` |
+| spare cells | a cluster of each kind within 150 um of every cell, reachable without crossing a bank | 91 clusters, farthest cell 138.1 um | same clusters, farthest cell 138.6 um | — | — | same clusters, farthest cell 137.9 um | `make check-floorplan` |
 | outline, pins, macros, grid | 1.3:1 tall rectangle; AXI4 west in the committed order, the rest north | die 1,331.52 x 1,731.24 um, core 1,312.32 x 1,716.12 um; 612 west on Metal3, 120 north | same; `make compare-revisions` finds outline, pins, macros and grid identical | identical to the final revision, LEF abstract too | identical to the final revision, LEF abstract too | identical to the final revision, LEF abstract too | flow/outline.mk, `make check-floorplan`, hand-off pin order, `make compare-revisions`, LEF diff |
-| clock tree | fanout 8; clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the register mean | `clk` insertion 1.63 to 2.31 ns (mean 1.88), clock-pin slew 133 ps, port skew 0.265 ns | `clk` insertion 1.64 to 2.38 ns (mean 2.00), clock-pin slew 127 ps, port skew 0.377 ns | — | — | `clk` insertion 1.62 to 2.33 ns (mean 1.96), clock-pin slew 134 ps, port skew 0.358 ns; scheduled groups move the mean by +0.011 ns | `make report-clock` (insertion), `signoff run` (slew, port skew) |
-| DRC, LVS, antennas; static IR drop | no marker, every pin on its net; at most 3% per rail | 0 markers, LVS and antennas pass; 0.08% | 0 markers, LVS and antennas pass; 0.09% | — | — | 0 markers, LVS and antennas pass; 0.10% | `signoff run` |
-| power on the workload (typical corner) | reported; the ECOs like for like | 50.52 mW | 50.63 mW | 51.16 mW | 51.16 mW | 58.67 mW (59.1 expected from the final at 160 MHz); clock tree 7.28 mW of 8.28 allowed | `signoff run` |
-| coverage; mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.6% and 98.2%; 90% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.6%; 93% | 100% and 98.6%; 93% | 100% and 98.7%; 90% and 95% | `signoff run` |
+| clock tree | fanout 8; clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the register mean | `clk` insertion 1.60 to 2.26 ns (mean 1.92), clock-pin slew 128 ps, port skew 0.337 ns | `clk` insertion 1.61 to 2.26 ns (mean 1.96), clock-pin slew 140 ps, port skew 0.370 ns | as the final revision, port skew 0.370 ns | as the final revision, port skew 0.370 ns | `clk` insertion 1.62 to 2.35 ns (mean 1.96), clock-pin slew 138 ps, port skew 0.365 ns | `make report-clock` (insertion), `signoff run` (slew, port skew) |
+| DRC, LVS, antennas; static IR drop | no marker, every pin on its net; at most 3% per rail | 0 markers, LVS and antennas pass; 0.07% | 0 markers, LVS and antennas pass; 0.10% | 0 markers, LVS and antennas pass; 0.10% | 0 markers, LVS and antennas pass; 0.10% | 0 markers, LVS and antennas pass; 0.11% | `signoff run` |
+| power on the workload (typical corner) | reported; the ECOs like for like | 49.90 mW | 50.74 mW | 51.25 mW | 51.25 mW | 58.88 mW; clock tree 7.35 mW of 8.28 allowed | `signoff run` |
+| coverage; mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.6% and 98.2%; 90% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.6%; 93% and 100% | 100% and 98.7%; 90% and 95% | `signoff run` |
 | ECO tests | flood fails on the final revision, irq on ECO 1; faults in the changed logic caught | — | flood fails | flood passes, irq fails; 3 of 3 faults | both pass; 4 of 4 faults | planted change fails `equiv` | `tests/eco1/run_frozen.sh`, `tests/eco2/run_eco1.sh`, sign-off `bench` |
 | ID | revision 0, 1, 2, 3 | — | 0x4143011A | 0x4143012A | 0x4143013A | 0x4143013A (revision 3) | bench, `+revision` |
 
@@ -89,18 +90,6 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 
 ## What is open
 
-- The layouts with the eight-place write store (run R15, runs/write_store.rst):
-  - The final revision's routed ECO stage left one Metal4 spacing marker
-    between slot bank 3's A_WEN net and the bank's VSS, so sign-off's
-    routing and DRC fail, and ECO 1, built on that database, has the same
-    marker. Ripping up that net alone and routing it again on a copy of
-    the database cleared it in one trial and not in a second, so the
-    stage has not been changed yet.
-  - ECO 1 rerouted 34 nets against its goal of 33. Its fourth and last
-    placement round still moved two nets that the ECO does not touch.
-  - ECO 2 could not be routed: the net `syndrome_head[4]`, which it
-    rewires, has Metal5 in its global-route guide on the new ECO 1
-    database, and a metal-only change may use only Metal2 to Metal4.
 - Three mutants survive on the base and two on the final revision and both
   ECOs: a footprint carry bit that only a 4 KB crossing reaches, which
   faults as illegal before any slot result is used; the reset of the
@@ -109,15 +98,14 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
   base only, a constant bit of the LOCK read-back that only a QCLEAR read
   shows, which the base answers with ERROR. No port that the specification
   fixes shows them (doc/spec.rst, "Test plan").
-- The tree is balanced by buffer size only: sign-off's clock skew is 0.73
-  and 0.78 ns and the port skew 0.27 and 0.38 ns, within the 0.5 ns that
-  sign-off allows in a block with macros but a larger share of the port
-  budgets than release 1.0's. The clock-pin slew is 133 and 127 ps of the
-  150 ps allowed at the typical corner.
-- Hold after routing still depends on the late-fix stage: the final
-  revision left routing with +0.007 ns in the flow's reading, and the
-  stage's hold repair took it to +0.049 ns at sign-off, 9 ps over the
-  release target.
+- The tree is balanced by buffer size only. In run R16 the port skew is
+  0.337 ns on the base and 0.370 ns on the final revision, within the
+  0.5 ns that sign-off allows in a block with macros but a larger share of
+  the port budgets than release 1.0's, and the clock-pin slew is 128 and
+  140 ps of the 150 ps allowed at the typical corner.
+- Hold after routing still depends on the late-fix stage. In run R16 the
+  final revision left routing with +0.044 ns in the flow's reading, and the
+  stage's hold repair took it to +0.062 ns at sign-off.
 - The base revision has no syndrome reserve, so a run of WLAST mismatches
   can still fill its FIFO and drop later counted faults until software pops
   (review row E7); the final revision can be crowded out by cause-5 and
@@ -130,10 +118,6 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
 - Only ECO 2's bench steps an overflow clear across a drop's arrival (row
   F4); the base, final and ECO 1 benches don't (row E11), and no syndrome
   is aimed at the two cycles after `hresetn` falls (row E12).
-- ECO 1's placement keeps new cells two sites from other nets' Metal2 and
-  vias and repeats when the router still moves another net; it needed two
-  rounds in release 1.3, and nothing bounds the rounds that another change
-  would need.
 - The routing of ECO 1's and ECO 2's touched nets, and of nets that the
   router leaves in violation in the eco stage, runs on a scratch copy with
   every other net's wiring as obstructions and copies the wiring back by
