@@ -31,6 +31,23 @@ Rows from S1 on have ten region slots, those before it twelve.
      - cells
      - utilization
      - record
+   * - all five levels, R17, eight-place local write store, one whole run
+     - 49071d8 (8393ad4 with the eight-place write store), the ECO patches
+       and grade/grade160.patch
+     - GDS from an empty folder at cfe055a: SIGNOFF PASS for base
+       (29 checks), final (29), ECO 1 (31), ECO 2 (31) and the grade (30),
+       every own check and compare passing
+     - base +0.491, final +0.632, ECO 1 +0.632, ECO 2 +0.632, grade +0.054
+       (sign-off)
+     - 0.00
+     - base +0.061, final +0.062, ECO 1 +0.062, ECO 2 +0.062, grade +0.058
+       (sign-off)
+     - 0
+     - 0
+     - base 37,200 placed, 40,502 routed; final 42,192 and 45,481; grade
+       43,481 and 46,806
+     - base 49.24%, final 53.66%, grade 54.27%
+     - write_store.rst, signoff.csv
    * - all five levels, R16, eight-place local write store, rerouting
        fixes
      - 49071d8 (8393ad4 with the eight-place write store), the ECO patches

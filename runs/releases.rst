@@ -26,10 +26,11 @@ routed DEF. The grade has setup +0.151 ns at the slow corner, hold +0.070 ns
 at the fast corner and 58.67 mW on the workload; the trials, the schedule
 and the figures beside release 1.3's final revision are in
 runs/grade160.rst. Release 1.4 is not yet named. The local write store has
-since grown to eight places in every level, and run R16 laid the grade and
-the 137 MHz levels out again and gave SIGNOFF PASS on all five
-(runs/write_store.rst). The release bars have not been run on those
-layouts.
+since grown to eight places in every level, and run R17 (one
+``make signoff`` from an empty build folder at cfe055a) laid the grade and
+the 137 MHz levels out again and gave SIGNOFF PASS on all five, with every
+own check passing (runs/write_store.rst). The release bars have not been
+run on those layouts.
 
 Release 1.3
 -----------

@@ -1,5 +1,5 @@
-Local write store at eight places (runs R15 and R16)
-======================================================
+Local write store at eight places (runs R15 to R17)
+===================================================
 
 The testbench's ordering run ends with 1,300 blocked single-beat writes, each
 with its W beat in the same cycle, and asks for one address check per cycle
@@ -291,3 +291,85 @@ spares (``eco2_spares.png``) were made again from R16's databases
 (``make pictures``, ``make eco1-picture``, ``make eco2-picture``), and
 replace those of the earlier runs that name them.
 Not run: the release bars.
+
+Run R17
+-------
+
+R16 kept R15's stages up to detailed routing and shared one scan folder
+between the levels, so no single run had yet rebuilt every level and
+passed every own check. ``make signoff`` ran once more in a fresh clone of
+commit cfe055a, with ``build/`` linked to an empty folder and the locked
+limits beside the checkout, from 13:01 to 17:56 UTC. Nothing was stopped or run
+again, and no commit was made during the run.
+
+Results
+~~~~~~~
+
+Every level was synthesized and laid out from the start. The base
+revision's routed database is byte for byte R16's, and the pictures made
+from every level's database (``make pictures``, ``make eco1-picture``,
+``make eco2-picture``) are byte for byte the committed ones, since results
+repeat at a fixed thread count. The record that the run wrote
+(runs/signoff.csv) equals R16's, and so do the floorplan, clock tree and
+clock power reports of every level, so the table below holds R16's
+numbers, now from one run. As in R16, the eco
+stage rerouted one net of the final revision, and ECO 1 and ECO 2 routed
+32 and 13 nets in one round each::
+
+    [INFO FLW-0986] rerouted: setup WNS 0.491 ns (slow), 0.638 ns with the test controls low, hold WNS 0.062 ns, 0 slew and 0 capacitance violations, 0 bank inputs over 0.535 ns
+    eco1_route: 32 nets routed in Metal2 to Metal4, no violation
+    eco1_rerouted: 32 nets changed, 0 of them not touched by the ECO
+    eco2_route: 13 nets routed in Metal2 to Metal4, no violation
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - own checks
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+   * - base
+     - SIGNOFF PASS, 29 checks
+     - 6 of 6
+     - +0.491
+     - +0.061
+     - 49.90
+   * - final
+     - SIGNOFF PASS, 29 checks
+     - 6 of 6
+     - +0.632
+     - +0.062
+     - 50.74
+   * - ECO 1
+     - SIGNOFF PASS, 31 checks
+     - 6 of 6
+     - +0.632
+     - +0.062
+     - 51.25
+   * - ECO 2
+     - SIGNOFF PASS, 31 checks
+     - 6 of 6
+     - +0.632
+     - +0.062
+     - 51.25
+   * - 160 MHz grade
+     - SIGNOFF PASS, 30 checks
+     - 6 of 6
+     - +0.054 (6.25 ns)
+     - +0.058
+     - 58.88
+
+Each scan shift simulation ran in its own folder on its own level's
+netlist::
+
+    SCAN PASS: base, 8215 flops in 8 chains, 91 spare flops in none, 68 s
+    SCAN PASS: final, 8737 flops in 8 chains, 91 spare flops in none, 89 s
+    SCAN PASS: eco1, 8737 flops in 8 chains, 91 spare flops in none, 66 s
+    SCAN PASS: eco2, 8737 flops in 8 chains, 91 spare flops in none, 67 s
+    SCAN PASS: grade160, 8737 flops in 8 chains, 91 spare flops in none, 71 s
+
+The eight revision and LEF compares passed, release 1.2's base against the
+new base among them. Not run: the release bars.
+

@@ -20,7 +20,7 @@ revision 3 laid out afresh at 6.25 ns in the same outline.
 
 <img src="runs/route_base.png" alt="Routed base revision" width="360">
 
-The picture is the routed base revision of run R15, whose sign-off figures run R16 repeats: the ten slot banks in
+The picture is the routed base revision of run R17: the ten slot banks in
 five facing pairs along the east edge with their 20-row channels, the blocked
 strips beyond the column's ends, the context bank in the south, and the logic
 coloured by unit. runs/spares_base.png shows the spare clusters on release
@@ -28,30 +28,25 @@ coloured by unit. runs/spares_base.png shows the spare clusters on release
 
 ## Status
 
-**Status: the local write store has eight places in every level, and run R16 signs off all five levels: base, final, ECO 1, ECO 2 and the 160 MHz grade give SIGNOFF PASS, and their own checks pass. The latest release is 1.3 (commit bc4bc62), whose write store has four places.**
-With four places, blocked and faulted single-beat writes reached only 800
-address checks per 1,000 cycles on every level. The RTL change (commit
-49071d8) gives 1,000 on the bench of every level and passes `make ci`.
-Run R15 laid the five levels out again with it. The final revision kept
-one Metal4 spacing marker at slot bank 3's A_WEN pin, ECO 1 moved two nets
-that it does not touch, and ECO 2 could not be routed in metal alone.
-Commits 40a1828 to d30944f route such nets again in a scratch copy of the
-database where every other net is held, and run R16 (`make signoff` at
-d30944f in R15's build folder, where every stage up to detailed routing
-matched its input hash and was kept, with the locked limits beside the
-checkout) gave SIGNOFF PASS on every level. One own check, the grade's
-scan shift simulation, failed in that run because it shared its folder with
-ECO 2's, which ran in the same minute. Commit 87df3a6 gives each build its
-own folder, and the check then passed alone on R16's grade database.
-runs/write_store.rst has both runs, and the table below gives R16's
-figures, recorded in runs/signoff.csv.
-The previous releases are 1.2 (d43f60a, run R11), 1.1 (3c27c63, run R10)
-and 1.0 (f451a0a, run R7). Release 1.4, the 160 MHz grade, is not named,
-and the release bars have not been run on the eight-place layouts.
-RTL is frozen at 8393ad4 apart from the local write store, and the ECOs'
-changes are the patches eco/eco1.patch and eco/eco2.patch.
-Each release, with its runs, full tables and what it closed, is in
-[runs/releases.rst](runs/releases.rst); the chip team's notes are
+**Status: signed off. Run R17, one `make signoff` at commit cfe055a from a clean checkout and an empty build folder, gives SIGNOFF PASS on base, final, ECO 1, ECO 2 and the 160 MHz grade, and every own check of every level passes in it.**
+Each level's own checks are the four-state simulation, the scan shift
+simulation of its own netlist and chains, the floorplan and spare check,
+the clock tree report, the clock power report and the hand-off views.
+The revision compares (base and final, the final revision against each ECO
+and the grade, and release 1.2's base against the new base) find outline,
+pins, macros and grid identical, and the ECOs' and the grade's LEF
+abstracts equal the final revision's.
+Later commits change only this README and the run records in runs/.
+The table below gives R17's figures, which runs/signoff.csv records.
+
+The latest named release is 1.3 (commit bc4bc62), whose local write store
+has four places. Release 1.4, the 160 MHz grade, is not named, and the
+release bars have not been run on R17's layouts.
+RTL is frozen at 8393ad4 apart from the eight-place local write store
+(49071d8), and the ECOs' changes are the patches eco/eco1.patch and
+eco/eco2.patch.
+Each release, with its runs and full tables, is in
+[runs/releases.rst](runs/releases.rst), the chip team's notes are
 [doc/integration.rst](doc/integration.rst) and the run table is
 [runs/README.rst](runs/README.rst).
 
@@ -64,7 +59,7 @@ specification column's except where its cell gives its own.
 
 | target | specification | base | final | ECO 1 | ECO 2 | 160 MHz grade | from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included | PASS, 29 checks | PASS, 29 checks | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks | `make signoff` (R16); the release bars not run |
+| sign-off verdict; own checks | SIGNOFF PASS, same limits; the ECOs with frozen and equivalence included; every own check passes | PASS, 29 checks; 6 of 6 | PASS, 29 checks; 6 of 6 | PASS, 31 checks; 6 of 6 | PASS, 31 checks; 6 of 6 | PASS, 30 checks; 6 of 6 | `make signoff` (R17); the release bars not run |
 | setup WNS, func, slow / typ / fast | at least 0 at 7.3 ns, 3% uncertainty; an ECO within 0.02 ns of the revision it starts from, or better | +0.491 / +1.948 / +2.586 ns | +0.632 / +1.895 / +2.594 ns | slow +0.6323 ns, 0.3 ps better than the final's +0.6320 ns | slow +0.6321 ns, 0.2 ps under ECO 1's | +0.054 / +1.057 / +1.644 ns at 6.25 ns | `signoff run` |
 | hold WNS, func, slow / typ / fast | at least 0, 50 ps uncertainty; an ECO as for setup | +0.177 / +0.114 / +0.061 ns | +0.135 / +0.107 / +0.062 ns | fast +0.0624 ns, 0.2 ps better than the final's | fast +0.0624 ns (equal to ECO 1's) | +0.198 / +0.123 / +0.058 ns | `signoff run` |
 | setup WNS, shift, slow / typ / fast | at least 0 at 40 ns | +4.125 / +5.425 / +6.176 ns | +4.337 / +5.498 / +6.146 ns | — | — | +2.112 / +3.740 / +4.678 ns | `signoff run` |
@@ -98,12 +93,12 @@ full tables of runs/releases.rst, with the insertion and skew definitions.
   base only, a constant bit of the LOCK read-back that only a QCLEAR read
   shows, which the base answers with ERROR. No port that the specification
   fixes shows them (doc/spec.rst, "Test plan").
-- The tree is balanced by buffer size only. In run R16 the port skew is
+- The tree is balanced by buffer size only. In run R17 the port skew is
   0.337 ns on the base and 0.370 ns on the final revision, within the
   0.5 ns that sign-off allows in a block with macros but a larger share of
   the port budgets than release 1.0's, and the clock-pin slew is 128 and
   140 ps of the 150 ps allowed at the typical corner.
-- Hold after routing still depends on the late-fix stage. In run R16 the
+- Hold after routing still depends on the late-fix stage. In run R17 the
   final revision left routing with +0.044 ns in the flow's reading, and the
   stage's hold repair took it to +0.062 ns at sign-off.
 - The base revision has no syndrome reserve, so a run of WLAST mismatches
